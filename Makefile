@@ -90,7 +90,8 @@ part: $(PART)/final.gds $(PART)/6_place.png
 	$(OPENROAD) flow/abe_part/check_floorplan.tcl
 
 # Partition views for the top, one corner per session
-# The top's synthesis reads views of the placed partition, and its layout those of the routed one.
+# The top's synthesis and its stages up to placement read views of the placed partition,
+# and its clock tree onward those of the routed one.
 PART_VIEWS := $(TOP)/abe_part
 PLACED_VIEWS := $(TOP)/abe_part_placed
 $(PLACED_VIEWS)/abe_part_slow.lib: $(PART)/6_place.odb flow/mccall_abe/partition_views.tcl flow/mccall_abe/plan.tcl
@@ -124,12 +125,12 @@ $(TOP)/final.inputs: flow/mccall_abe/final.tcl flow/common/finish.tcl flow/commo
 $(PART)/scan_chains.txt: $(PART)/6_place.odb
 $(PART)/clock_latency.txt: $(PART)/final.gds
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.odb $(TOP)/floorplan.inputs $(PART_VIEWS)/abe_part_slow.lib
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.odb $(TOP)/floorplan.inputs $(PLACED_VIEWS)/abe_part_slow.lib
 $(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb $(TOP)/macros.inputs
 $(TOP)/2_3_pins.odb: $(TOP)/2_2_macros.odb $(TOP)/pins.inputs
 $(TOP)/2_4_pdn.odb: $(TOP)/2_3_pins.odb $(TOP)/pdn.inputs
 $(TOP)/3_place.odb: $(TOP)/2_4_pdn.odb $(TOP)/place.inputs $(PART)/scan_chains.txt
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.inputs $(PART)/clock_latency.txt
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.inputs $(PART)/clock_latency.txt $(PART_VIEWS)/abe_part_slow.lib
 $(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(TOP)/groute.inputs
 $(TOP)/6_route.odb: $(TOP)/5_groute.odb $(TOP)/route.inputs
 

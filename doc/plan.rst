@@ -195,7 +195,7 @@ Test, spares and fill
 
 Full scan uses four core chains, each running through a top segment and then the four partitions in turn, and one APB chain. Only one set of chain wires thus crosses between partitions. Every flop is swapped for its scan twin at the floorplan, and the chains are stitched by location after global placement. Each partition chain takes one band of the partition's flops by height, from its ``scan_in`` to its ``scan_out`` port. At the top, each core chain takes one band of the top's core-clock flops and then enters ``u_part0`` to ``u_part3``. A lockup latch on the top's clock sits at every join into a partition, because the partitions' registers are clocked by a different branch of the tree. A synchronizer's first stage is always followed in its chain by its own second stage, so that it feeds no other flop and never ends a chain. The clock gates take their test enable from ``scan_en``.
 
-Spare clusters (a NAND2, a NOR2, an inverter, a MUX2 and a flop) are added after global placement wherever a cell has no cluster within 180 um, so that every cell has one within 200 um after legalization. A partition cluster has two of each kind and makes up about 2% of the instances. The top's cells are spread over the strip and the channel islands, so it needs more clusters for the same reach, and its clusters have one of each kind. Their inputs are tied low, the flops' clocks included, and they are outside the chains and marked do-not-touch, so that they stay through LVS. Tie cells are shared by up to eight pins within 10 um, because one tie cell for each tied flop reset would take about 5% of the partition's cell area. Decap fills the empty row space outside the SRAM halos wherever four sites or more are free and is placed before detailed routing. Filler takes the rest, and metal fill is added before the GDS is written.
+Spare clusters (a NAND2, a NOR2, an inverter, a MUX2 and a flop) are added after global placement wherever a cell has no cluster within 180 um, so that every cell has one within 200 um after legalization. A partition cluster has two of each kind and makes up about 2% of the instances. The top's cells are spread over the strip and the channel islands, so it needs more clusters for the same reach, and its clusters have one of each kind. Their inputs are tied low, the flops' clocks included, and they are outside the chains and marked do-not-touch, so that they stay through LVS. Tie cells are shared by up to eight pins within 10 um, because one tie cell for each tied flop reset would take about 5% of the partition's cell area. Decap (eight-unit cells, seven sites wide) fills the empty row space outside the SRAM halos wherever seven sites or more are free and is placed before detailed routing; the smaller gaps keep room for antenna diodes that the repair after detailed routing may add. Filler takes the rest, and metal fill is added before the GDS is written.
 
 Memory BIST runs March C- in each partition on its four SRAMs and in the top on its two, all at once at the core clock, and the top collects the six results into ``mbist_done`` and ``mbist_fail``.
 

@@ -1,8 +1,8 @@
 # abe_part floorplan settings
 
 # Outline
-set ::die_width 1217.28
-set ::die_height 869.40
+set ::die_width 1279.68
+set ::die_height 918.54
 set ::core_margin_x 4.80
 set ::core_margin_y 3.78
 set ::target_utilization 53.0
@@ -10,7 +10,7 @@ set ::utilization_tolerance 2.0
 
 # Snapshot SRAMs
 set ::macro_halo 10.0
-set ::channel_width 90.0
+set ::channel_width 112.0
 set ::macro_gap 20.0
 
 # Ports on the west edge, listed from the south corner

@@ -1,10 +1,10 @@
 # Routing and finishing steps shared by both levels
 
 # Insert decap in the empty rows
-# Decap takes every gap of four sites or more, ahead of detailed routing. The gaps left
-# take filler once routing and antenna repair are done.
+# Decap takes every gap of seven sites or more (sg13g2_decap_8), ahead of detailed routing.
+# The gaps left, up to six sites, keep room for antenna diodes after routing and then take filler.
 proc insert_decap {} {
-  filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+  filler_placement {sg13g2_decap_8}
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {

@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] plan.tcl]
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/$sram_master.lef
-read_lef $build_dir/abe_part/abe_part.lef
+set part_view_dir $build_dir/abe_part_placed
+read_lef $part_view_dir/abe_part.lef
 source [file join [file dirname [info script]] libs.tcl]
 
 # Link the synthesized netlist

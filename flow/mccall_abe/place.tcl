@@ -1,6 +1,7 @@
 # Placement of the top's own cells
 
 source [file join [file dirname [info script]] plan.tcl]
+set part_view_dir $build_dir/abe_part_placed
 read_db $build_dir/2_4_pdn.odb
 source [file join [file dirname [info script]] libs.tcl]
 read_sdc $project_root/constraints/mccall_abe/func.sdc

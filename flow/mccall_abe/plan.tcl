@@ -6,6 +6,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set partition_master abe_part
+# Partition views: the stages up to placement read those of the placed partition, which has
+# the same outline, pins and blockages, and the clock tree onward those of the routed one.
+set part_view_dir $build_dir/abe_part
 
 # Outline
 # The strip holds a 784.48 um SRAM and, on its east side, a corridor for the signals
@@ -22,8 +25,8 @@ set bridge_overlap 4.0
 set bridge_clearance 0.5
 
 # Strip layout, heights from the south edge of the die
-set sram_lower_y 1100.0
-set sram_upper_y 1600.0
+set sram_lower_y 1150.0
+set sram_upper_y 1650.0
 set sram_halo 5.0
 
 # Stream pins on the west edge
