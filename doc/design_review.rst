@@ -122,3 +122,8 @@ The plan was reviewed against the requirements before any design work, by review
      - minor
      - None yet. The plan's fallback is a Metal5 corridor along each partition's pin edge.
      - Top global route, channel report (open)
+   * - D5
+     - The partition ID inputs of three partitions were left undriven in the top's placed netlist. Synthesis drove the zero ID bits and a tied ``scan_out`` placeholder from one tie cell, buffer removal merged the two nets, and the scan stitching then deleted the tie when it moved the port to its chain. Every partition then acted as the last one and captured the wrong beat.
+     - critical
+     - Scan stitching keeps a tie cell while its net still has cell loads.
+     - Input latency check on the netlists after the clock tree (it failed with every partition storing the fourth beat's sample)

@@ -84,5 +84,5 @@ reason = "scan chains are stitched after placement; clock gates take their test 
 # Supply feeds
 # Three taps a rail on each of the north and south edges, on the TopMetal1 bars in the margins.
 [power]
-sources.VDD = [["TopMetal1", 490.08, 1875.63], ["TopMetal1", 1588.80, 1875.63], ["TopMetal1", 2885.92, 1875.63], ["TopMetal1", 490.08, 6.81], ["TopMetal1", 1588.80, 6.81], ["TopMetal1", 2885.92, 6.81]]
-sources.VSS = [["TopMetal1", 490.08, 1861.01], ["TopMetal1", 1588.80, 1861.01], ["TopMetal1", 2885.92, 1861.01], ["TopMetal1", 490.08, 21.43], ["TopMetal1", 1588.80, 21.43], ["TopMetal1", 2885.92, 21.43]]
+sources.VDD = [["TopMetal1", 490.08, 1973.91], ["TopMetal1", 1620.00, 1973.91], ["TopMetal1", 2979.52, 1973.91], ["TopMetal1", 490.08, 6.81], ["TopMetal1", 1620.00, 6.81], ["TopMetal1", 2979.52, 6.81]]
+sources.VSS = [["TopMetal1", 490.08, 1959.29], ["TopMetal1", 1620.00, 1959.29], ["TopMetal1", 2979.52, 1959.29], ["TopMetal1", 490.08, 21.43], ["TopMetal1", 1620.00, 21.43], ["TopMetal1", 2979.52, 21.43]]

@@ -36,7 +36,10 @@ proc channel_area {x y} {
 # No wire can cross an SRAM vertically, since Metal2 and Metal4 are blocked over it, yet the
 # placer, the repairs and the router's Steiner trees measure straight through the macros.
 # The loads in each channel, and in each strip beyond the outer macros, get a buffer at the
-# area's west mouth whenever the driver lies in another area, the west part included.
+# area's west mouth whenever the driver lies in another area. From the west part only the
+# channels are split. An outer strip is open along its whole west end, so no route from
+# the west part needs to pass a macro, and logic that straddles that end (the peak pick's
+# multiplier) lost 1.5 ns to buffers on its carry chain.
 # The buffers are spread over the area's own height, since a pile at one point was
 # legalized into the heights of other areas, and the nets then crossed the macros anyway.
 # repair_timing must run with -skip_buffer_removal afterwards, since removing these
@@ -108,6 +111,9 @@ proc split_at_mouths {prefix} {
     if {$driver_inst ne "" && [string match *mouth_buffer* [$driver_inst getName]]} continue
     set targets [lsearch -all -inline -not -exact [dict keys $loads] west]
     set targets [lsearch -all -inline -not -exact $targets $driver]
+    if {$driver eq "west"} {
+      set targets [lsearch -all -inline -not -regexp $targets {^(south|north)$}]
+    }
     if {![llength $targets]} continue
     incr split
     foreach area $targets {

@@ -149,14 +149,26 @@ proc scan_output_net {iterm} {
 }
 
 # Drop a net's tie cells that drive nothing else
+# A tie that also drives cell inputs stays, since buffer removal can merge a tied scan_out
+# placeholder with other constant inputs on one net.
 proc scan_drop_ties {net} {
+  set ties {}
+  set loads 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+      lappend ties $inst
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
     }
   }
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+  if {$loads > 0 || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach inst $ties {
+    odb::dbInst_destroy $inst
+  }
+  if {![llength [$net getITerms]]} {
     odb::dbNet_destroy $net
   }
 }
