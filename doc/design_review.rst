@@ -127,3 +127,8 @@ The plan was reviewed against the requirements before any design work, by review
      - critical
      - Scan stitching keeps a tie cell while its net still has cell loads.
      - Input latency check on the netlists after the clock tree (it failed with every partition storing the fourth beat's sample)
+   * - D6
+     - The lane's 12 x 12 product in one cycle missed the clock by 1.2 ns at the partition's global route (slow corner, routed wires, after repair), with 35 cells from the broadcast register to the product register.
+     - serious
+     - Each lane multiplies by the two halves of ``b`` into two product registers and joins them in the accumulate stage's adder. The lane's latency and results are unchanged.
+     - Partition global route timing; partition unit test and the top-level bench

@@ -93,7 +93,7 @@ The scheduler issues the pairs in order of their midpoint, (0,1), (0,2), (1,2), 
 
 The chain is fed by one continuous stream from port ``a``, so pass 1's first seven samples fill it while pass 0's lanes drain, and no lane ever holds two operands. Each port makes 135 reads, and one more cycle hands the 16 sums to the peak pick, which makes 136 cycles a window and 32 x 136 = 4,352 cycles a snapshot.
 
-The read path has the same four registers from every macro, so ``a`` and ``b`` stay aligned whichever macros a pair uses: the DOUT register at the macro pins, the transfer register, the ``a`` and ``b`` select registers (one macro and one field each), and the shift chain or broadcast register. Each lane multiplies into a product register (12 x 12 bits) and adds it to its 30-bit accumulator in the next cycle. That loop cannot be pipelined, because the accumulator feeds itself every cycle. Two squarers accumulate ``Ea`` over ``a[W .. W+71]`` and ``Eb`` over ``b[W .. W+70]``, every sample that was read, so that ``C(L)^2 <= Ea Eb`` holds at every lag.
+The read path has the same four registers from every macro, so ``a`` and ``b`` stay aligned whichever macros a pair uses: the DOUT register at the macro pins, the transfer register, the ``a`` and ``b`` select registers (one macro and one field each), and the shift chain or broadcast register. Each lane multiplies ``a`` by the low and the high six bits of ``b`` into two product registers (12 x 7 and 12 x 6 bits) and adds both, shifted into place, to its 30-bit accumulator in the next cycle. The full 12 x 12 product in one cycle missed the clock by 1.2 ns at the partition's global route, and the three-term add costs only one carry-save level. That loop cannot be pipelined, because the accumulator feeds itself every cycle. Two squarers accumulate ``Ea`` over ``a[W .. W+71]`` and ``Eb`` over ``b[W .. W+70]``, every sample that was read, so that ``C(L)^2 <= Ea Eb`` holds at every lag.
 
 Peak pick
 ~~~~~~~~~
@@ -204,6 +204,6 @@ Verification
 
 The interface specification and the Python reference model (``model/abe_model.py``) came before the RTL. The model generates every expected value the testbench compares. The top-level testbench checks the ``m_axis`` corrections bit for bit against the model, and has runs for the sustained workload (which prints ``FIGURE pair_cycles`` and ``FIGURE snapshot_cycles`` and gives the activity for power), back-pressure, each reset alone and together, APB access, memory BIST and the cases of the design review. The partition is tested where it stands, inside the top.
 
-The RTL is frozen. From here on, a functional change to the frozen design is made as an ECO on its routed database, with any RTL or test change kept as a patch, so that the frozen RTL and scripts still rebuild the database. Coverage of the RTL by the testbench is checked in CI at 90% of lines and branches, with no exclusions.
+The RTL is frozen. The last change before the freeze split each lane's product into two half products, for the timing of the partition's global route. From here on, a functional change to the frozen design is made as an ECO on its routed database, with any RTL or test change kept as a patch, so that the frozen RTL and scripts still rebuild the database. Coverage of the RTL by the testbench is checked in CI at 90% of lines and branches, with no exclusions.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for each level. The project's own scripts cover what it does not: the scan shift through every chain, a four-state simulation in which no control output is unknown after reset, flat timing over both levels, the input latency, utilization, channel widths, pin order, spares, decap share and IR at 1.25 times peak power.

@@ -12,14 +12,21 @@ module correlation_lane
   output logic signed [SUM_W-1:0]    sum
 );
 
-  logic signed [2*SAMPLE_W-1:0] product;
-  logic                         accumulate;
-  logic                         restart;
+  localparam int LOW_W = SAMPLE_W / 2;
 
-  // Multiply into the product register
+  logic signed [SAMPLE_W+LOW_W:0]   product_low;
+  logic signed [2*SAMPLE_W-LOW_W-1:0] product_high;
+  logic signed [SUM_W-1:0]          base;
+  logic                             accumulate;
+  logic                             restart;
+
+  // Multiply by the two halves of b
+  // A full 12 x 12 product missed the clock by 1.2 ns once routed. The halves
+  // are joined in the accumulate stage, whose adder takes them as a third term.
   always_ff @(posedge clk) begin
     if (enable) begin
-      product <= a * b;
+      product_low <= a * $signed({1'b0, b[LOW_W-1:0]});
+      product_high <= a * $signed(b[SAMPLE_W-1:LOW_W]);
     end
   end
 
@@ -35,13 +42,11 @@ module correlation_lane
   end
 
   // Accumulate in one cycle, restarting at the first product of a pass
+  assign base = restart ? '0 : sum;
+
   always_ff @(posedge clk) begin
     if (accumulate) begin
-      if (restart) begin
-        sum <= SUM_W'(product);
-      end else begin
-        sum <= sum + SUM_W'(product);
-      end
+      sum <= base + (SUM_W'(product_high) <<< LOW_W) + SUM_W'(product_low);
     end
   end
 

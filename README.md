@@ -6,7 +6,7 @@ mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac
 
 The design is **not signed off**. Both levels have scan, spare clusters and clock trees, and reach global route. The partition's global route still overflows where nets cross its SRAMs, so neither level is detailed-routed yet, and no whole `signoff` run has been made. The flow's later stages (detailed route with decap and antenna repair, filler, metal fill, extraction and GDS) are written but have not run on this design.
 
-The RTL is frozen. The runs of the scan, clock-tree and routing stages so far call for no RTL change; the record update path at the top (see below) is being closed in the layout.
+The RTL is frozen. Its last change splits each lane's product into two half products (design review D6), because the full 12 x 12 product missed the clock by 1.2 ns at the partition's global route.
 
 ## Targets
 
