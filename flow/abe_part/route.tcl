@@ -9,10 +9,25 @@ open_stage build/abe_part/8_groute.odb constraints/abe_part/func.sdc
 free_test_controls
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
+# Take the clock tree's non-default rules off
+# Antenna repair stopped on a clock net with GRT-0183 (heap underflow in the maze router)
+# while they were on.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rules taken off $ndr_nets nets"
+
 # Repair antennas on the global route
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The route is taken again without the rules, with less of each layer held back, because
+# antenna repair stops on any overflow (GRT-0232) and the stage's own route left three.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+global_route -allow_congestion -congestion_iterations 20
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 

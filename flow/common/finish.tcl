@@ -3,15 +3,22 @@
 # Insert decap in the empty rows
 # Decap takes every gap of seven sites or more (sg13g2_decap_8), ahead of detailed routing.
 # The gaps left, up to six sites, keep room for antenna diodes after routing and then take filler.
+# filler_placement stops on a gap that its cells cannot fill, so filler goes in with the decap
+# and comes out again at once.
 proc insert_decap {} {
-  filler_placement {sg13g2_decap_8}
+  filler_placement {sg13g2_decap_8 sg13g2_fill_2 sg13g2_fill_1}
   set count 0
+  set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_decap_* $master]} {
       incr count
+    } elseif {[string match sg13g2_fill_* $master]} {
+      odb::dbInst_destroy $inst
+      incr removed
     }
   }
-  puts "finish: $count decap cells placed"
+  puts "finish: $count decap cells placed, $removed filler cells taken out again"
 }
 
 # Report the decap share of the empty row space
@@ -44,12 +51,12 @@ proc report_decap_share {} {
 # Route in detail and repair antennas
 proc route_detail {level threads} {
   set report build/$level/9_route_drc.rpt
-  detailed_route -output_drc $report -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  detailed_route -output_drc $report \
     -verbose 1 -drc_report_iter_step 10
   set violations [check_antennas -report_file build/$level/9_route_antennas.rpt]
   puts "finish: $violations antenna violations after detailed routing"
   if {$violations > 0 && [repair_antennas sg13g2_antennanp -iterations 1]} {
-    detailed_route -output_drc $report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    detailed_route -output_drc $report -verbose 1
     set violations [check_antennas -report_file build/$level/9_route_antennas.rpt]
     puts "finish: $violations antenna violations after a second repair"
   }

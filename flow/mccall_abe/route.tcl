@@ -11,6 +11,17 @@ free_test_controls
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
+# Take the clock tree's non-default rules off
+# Antenna repair stopped on a clock net with GRT-0183 (heap underflow in the maze router) while they were on.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rules taken off $ndr_nets nets"
+
 # Repair antennas on the global route
 set_global_routing_layer_adjustment Metal2-Metal5 0.2
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
