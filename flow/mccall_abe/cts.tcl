@@ -31,6 +31,11 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [dict size $macro_pins] macros taken off the register tree"
 
+# Split the wide clock gates
+source [file join [file dirname [info script]] clock_gates.tcl]
+split_clock_gates sg13g2_slgcp_1 128
+detailed_placement
+
 # Build the register trees
 # The library's fanout limit of 8 binds the leaves too.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
