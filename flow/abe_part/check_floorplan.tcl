@@ -13,7 +13,7 @@ set misses 0
 
 # Read the listed misses
 # A miss whose key stands in signoff/pending is reported but does not fail the check; a listed key that no longer fails does.
-set own_keys {abe_part_lane_registers_in_channels}
+set own_keys {abe_part_lane_registers_in_channels abe_part_placed_utilization}
 set listed_keys {}
 set seen_keys {}
 if {[file exists signoff/pending]} {
@@ -82,7 +82,7 @@ puts [format "check_floorplan: info  cells %.0f um2, plain flops %d (+%.0f um2 a
   $cell_area $flops $scan_growth $spare_allowance $free_area]
 set message [format "utilization %.1f%% with scan and spares (%.1f%% as placed), target %.0f +- %.0f" \
   $projected $measured $::target_utilization $::utilization_tolerance]
-if {abs($projected - $::target_utilization) <= $::utilization_tolerance} { pass $message } else { miss $message }
+if {abs($projected - $::target_utilization) <= $::utilization_tolerance} { pass $message } else { miss $message abe_part_placed_utilization }
 
 # Check the macros
 set core [$block getCoreArea]
