@@ -21,8 +21,9 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
   --map-files "$platform/sg13g2.map"
 
 # Merge the cells' and macros' layouts
+# The SRAM's LEF also holds its bit-cell kit, which has no layout and no instance here.
 echo "gds: streaming $dir/final.def"
-klayout -zz -rd design_name="$level" \
+GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name="$level" \
   -rd in_def="$dir/final.def" \
   -rd in_files="$platform/gds/sg13g2_stdcell.gds $platform/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $extra_gds" \
   -rd seal_file="" \
@@ -32,7 +33,8 @@ klayout -zz -rd design_name="$level" \
   -r "$FLOW_HOME/util/def2stream.py" > "$dir/gds.log" 2>&1
 
 # Fail on a lost via or cell
-if grep -E -i "warning|error" "$dir/gds.log" | grep -v -i "^.*0 errors" | head -20; then
+if grep -E -i "warning|error" "$dir/gds.log" | grep -v -i "^.*0 errors" \
+  | grep -v "LEF Cell 'RM_IHPSG13_1P_BITKIT_[^']*' ignored. Matches GDS_ALLOW_EMPTY" | head -20; then
   echo "gds: FAIL, the stream log has warnings or errors (see $dir/gds.log)"
   exit 1
 fi
