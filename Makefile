@@ -69,6 +69,7 @@ POST_PLACE := flow/common/post_place.tcl
 $(PART)/cts.inputs: flow/abe_part/cts.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(PART_COMMON)
 $(PART)/groute.inputs: flow/abe_part/groute.tcl flow/abe_part/channels.tcl $(POST_PLACE) $(PART_COMMON)
 $(PART)/route.inputs: flow/abe_part/route.tcl flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
+$(PART)/eco.inputs: flow/abe_part/eco.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
 $(PART)/final.inputs: flow/abe_part/final.tcl flow/common/finish.tcl flow/common/gds.sh $(POST_PLACE) $(PART_COMMON)
 
 $(PART)/7_cts.odb: $(PART)/6_place.odb $(PART)/cts.inputs
@@ -78,7 +79,15 @@ $(PART)/7_cts.odb $(PART)/8_groute.odb $(PART)/9_route.odb:
 	@echo "make: abe_part $(lastword $(subst _, ,$(basename $(notdir $@))))"
 	$(OPENROAD) flow/abe_part/$(lastword $(subst _, ,$(basename $(notdir $@)))).tcl > $(PART)/$(lastword $(subst _, ,$(basename $(notdir $@)))).log 2>&1
 
-$(PART)/final.gds: $(PART)/9_route.odb $(PART)/final.inputs
+# ECO on the routed database, timed from an extraction of its own
+$(PART)/10_eco.odb: $(PART)/9_route.odb $(PART)/eco.inputs
+	@echo "make: abe_part eco"
+	EXTRACT_DB=$(PART)/9_route.odb EXTRACT_SPEF=$(PART)/10_eco_before.spef $(OPENROAD) flow/common/extract.tcl > $(PART)/eco_extract.log 2>&1
+	python3 flow/common/scale_spef.py $(PART)/10_eco_before.spef $(PART)/10_eco_before_slow.spef 1.12
+	python3 flow/common/scale_spef.py $(PART)/10_eco_before.spef $(PART)/10_eco_before_fast.spef 0.88
+	$(OPENROAD) flow/abe_part/eco.tcl > $(PART)/eco.log 2>&1
+
+$(PART)/final.gds: $(PART)/10_eco.odb $(PART)/final.inputs
 	@echo "make: abe_part final"
 	$(OPENROAD) flow/abe_part/final.tcl > $(PART)/final.log 2>&1
 	flow/common/gds.sh abe_part
@@ -86,7 +95,10 @@ $(PART)/final.gds: $(PART)/9_route.odb $(PART)/final.inputs
 $(PART)/6_place.png: $(PART)/6_place.odb flow/abe_part/picture.tcl
 	$(OPENROAD) flow/abe_part/picture.tcl > $(PART)/picture.log 2>&1
 
-part: $(PART)/final.gds $(PART)/6_place.png
+$(PART)/final.png: $(PART)/final.gds flow/abe_part/picture.tcl
+	PICTURE_STAGE=final $(OPENROAD) flow/abe_part/picture.tcl > $(PART)/picture_final.log 2>&1
+
+part: $(PART)/final.gds $(PART)/6_place.png $(PART)/final.png
 	$(OPENROAD) flow/abe_part/check_floorplan.tcl
 
 # Partition views for the top, one corner per session

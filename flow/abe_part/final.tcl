@@ -5,7 +5,7 @@ source flow/common/post_place.tcl
 source flow/common/finish.tcl
 source flow/abe_part/settings.tcl
 set ::clock_tree_built 1
-open_stage build/abe_part/9_route.odb constraints/abe_part/func.sdc
+open_stage build/abe_part/10_eco.odb constraints/abe_part/func.sdc
 
 # Add metal fill
 density_fill -rules $::platform_dir/fill.json
@@ -15,7 +15,8 @@ write_final abe_part
 
 # Time the extracted layout
 write_parasitics abe_part
-read_spef build/abe_part/final_slow.spef
+read_spef -corner slow build/abe_part/final_slow.spef
+read_spef -corner fast build/abe_part/final_fast.spef
 report_stage_timing "final, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_decap_share

@@ -17,7 +17,8 @@ write_final mccall_abe
 
 # Time the extracted layout
 write_parasitics mccall_abe
-read_spef build/mccall_abe/final_slow.spef
+read_spef -corner slow build/mccall_abe/final_slow.spef
+read_spef -corner fast build/mccall_abe/final_fast.spef
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -20,8 +20,8 @@ if {$stage eq "final"} {
   read_db $project_root/build/abe_part/final.odb
   set ::clock_tree_built 1
   read_sdc $project_root/constraints/abe_part/func.sdc
-  # Read the one extraction, since the kit gives one set of rules for every corner
-  read_spef $project_root/build/abe_part/final_slow.spef
+  # Read the extraction scaled to the view's corner
+  read_spef $project_root/build/abe_part/[dict get {slow final_slow fast final_fast typ final} $corner].spef
 } else {
   set view_dir $build_dir/abe_part_placed
   read_db $project_root/build/abe_part/6_place.odb
