@@ -30,7 +30,12 @@ foreach inst [$block getInsts] {
 puts "eco: $removed filler and decap cells taken out"
 
 # Repair slew, capacitance, setup and hold on the extracted wires
-# No buffer is removed, for the same reason as at global route.
+# The repairs estimate new nets from a global route, and crashed without one
+# (GlobalRouter::getPinGridPositions). No buffer is removed, as at global route.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+global_route -allow_congestion -congestion_iterations 20
 repair_design
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
@@ -50,9 +55,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $dropped nets dropped"
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -allow_congestion -congestion_iterations 20
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose

@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/post_place.tcl
 source flow/common/finish.tcl
+source flow/common/parasitics.tcl
 source flow/abe_part/settings.tcl
 set ::clock_tree_built 1
 open_stage build/abe_part/10_eco.odb constraints/abe_part/func.sdc
@@ -14,7 +15,7 @@ density_fill -rules $::platform_dir/fill.json
 write_final abe_part
 
 # Time the extracted layout
-write_parasitics abe_part
+write_corner_parasitics abe_part
 read_spef -corner slow build/abe_part/final_slow.spef
 read_spef -corner fast build/abe_part/final_fast.spef
 report_stage_timing "final, extracted"

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] libs.tcl]
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/mccall_abe/func.sdc
 source $project_root/flow/common/finish.tcl
+source $project_root/flow/common/parasitics.tcl
 source $platform_dir/setRC.tcl
 cd $project_root
 
@@ -16,7 +17,7 @@ density_fill -rules $platform_dir/fill.json
 write_final mccall_abe
 
 # Time the extracted layout
-write_parasitics mccall_abe
+write_corner_parasitics mccall_abe
 read_spef -corner slow build/mccall_abe/final_slow.spef
 read_spef -corner fast build/mccall_abe/final_fast.spef
 report_worst_slack -max
