@@ -70,7 +70,7 @@ $(PART)/cts.inputs: flow/abe_part/cts.tcl flow/common/clock_tree.tcl $(POST_PLAC
 $(PART)/groute.inputs: flow/abe_part/groute.tcl flow/abe_part/channels.tcl $(POST_PLACE) $(PART_COMMON)
 $(PART)/route.inputs: flow/abe_part/route.tcl flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
 $(PART)/eco.inputs: flow/abe_part/eco.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
-$(PART)/final.inputs: flow/abe_part/final.tcl flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh $(POST_PLACE) $(PART_COMMON)
+$(PART)/final.inputs: flow/abe_part/final.tcl flow/common/fill.json flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh $(POST_PLACE) $(PART_COMMON)
 
 $(PART)/7_cts.odb: $(PART)/6_place.odb $(PART)/cts.inputs
 $(PART)/8_groute.odb: $(PART)/7_cts.odb $(PART)/groute.inputs
@@ -132,7 +132,7 @@ $(TOP)/place.inputs: flow/mccall_abe/place.tcl flow/common/scan.tcl flow/common/
 $(TOP)/cts.inputs: flow/mccall_abe/cts.tcl flow/mccall_abe/clock_gates.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/groute.inputs: flow/mccall_abe/groute.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/route.inputs: flow/mccall_abe/route.tcl flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
-$(TOP)/final.inputs: flow/mccall_abe/final.tcl flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh $(TOP_COMMON)
+$(TOP)/final.inputs: flow/mccall_abe/final.tcl flow/common/fill.json flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh $(TOP_COMMON)
 
 $(PART)/scan_chains.txt: $(PART)/6_place.odb
 $(PART)/clock_latency.txt: $(PART)/final.gds

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 open_stage build/abe_part/10_eco.odb constraints/abe_part/func.sdc
 
 # Add metal fill
-density_fill -rules $::platform_dir/fill.json
+density_fill -rules flow/common/fill.json
 
 # Write the views ahead of extraction, which drops the router's patches
 write_final abe_part

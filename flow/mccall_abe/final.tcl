@@ -11,7 +11,7 @@ source $platform_dir/setRC.tcl
 cd $project_root
 
 # Add metal fill
-density_fill -rules $platform_dir/fill.json
+density_fill -rules $project_root/flow/common/fill.json
 
 # Write the views ahead of extraction, which drops the router's patches
 write_final mccall_abe

@@ -25,8 +25,8 @@ set bridge_overlap 4.0
 set bridge_clearance 0.5
 
 # Strip layout, heights from the south edge of the die
-set sram_lower_y 1150.0
-set sram_upper_y 1650.0
+set sram_lower_y 1080.0
+set sram_upper_y 1750.0
 set sram_halo 5.0
 
 # Stream pins on the west edge
