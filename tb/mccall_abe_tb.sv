@@ -431,6 +431,31 @@ module mccall_abe_tb;
       fail("mbist_done or mbist_fail is high while mbist_en is low");
   end
 
+  // BIST outputs while the test runs
+  // The test counts from mbist_en rising or the core leaving reset, whichever
+  // is later. March C- makes ten operations on each of the 256 words through
+  // one port, so mbist_done can't rise before bist_fewest cycles.
+  int bist_cycles = 0;
+  int bist_fewest = 0;
+  bit bist_done_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!mbist_en || !rst_n) begin
+      bist_cycles <= 0;
+      bist_done_seen <= 1'b0;
+    end else begin
+      bist_cycles <= bist_cycles + 1;
+      if (mbist_done && !bist_done_seen && bist_cycles < bist_fewest)
+        fail($sformatf("mbist_done rose %0d cycles into the test, under the %0d that March C- needs",
+                       bist_cycles, bist_fewest));
+      if (bist_done_seen && !mbist_done)
+        fail("mbist_done fell while mbist_en was high");
+      if (mbist_done && mbist_fail)
+        fail("mbist_done came with mbist_fail on fault-free SRAMs");
+      bist_done_seen <= mbist_done;
+    end
+  end
+
   // APB
 
   // Drive a little after the rising edge and sample at the falling edge, so that
@@ -681,6 +706,51 @@ module mccall_abe_tb;
     if (count < target) fail($sformatf("TOTALS counted %0d snapshots, expected %0d", count, target));
   endtask
 
+  // memory BIST
+
+  // Drive mbist_en at the falling edge, away from the edges that sample it.
+  // A cut interrupts the test once: kind 1 lowers mbist_en for a few cycles
+  // and kind 2 applies a core reset. Both must start the test over.
+  task automatic run_bist(input int timeout, input int most, input int fewest, input logic [31:0] cut);
+    int waited;
+    bist_fewest = fewest;
+    @(negedge clk);
+    mbist_en = 1'b1;
+
+    // interrupt the test
+    if (cut[19:16] == 4'd1) begin
+      wait_clk(int'(cut[15:0]));
+      $display("mbist_en lowered for %0d cycles, %0d cycles into the test", cut[31:24], cut[15:0]);
+      @(negedge clk);
+      mbist_en = 1'b0;
+      repeat (int'(cut[31:24])) @(negedge clk);
+      mbist_en = 1'b1;
+    end else if (cut[19:16] == 4'd2) begin
+      wait_clk(int'(cut[15:0]));
+      $display("core reset %0d cycles into the test", cut[15:0]);
+      do_reset(1, 0, 0, 12'h000, 32'h0);
+    end
+
+    // wait for the result
+    waited = 0;
+    while (!mbist_done && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!mbist_done) fail("mbist_done did not rise");
+    else $display("memory BIST done after %0d cycles, mbist_fail %0d", waited, mbist_fail);
+    if (mbist_fail) fail("mbist_fail is set");
+    if (waited > most) fail($sformatf("memory BIST took %0d cycles, over %0d", waited, most));
+
+    // hold mbist_en, then release it
+    wait_clk(8);
+    if (!mbist_done) fail("mbist_done fell while mbist_en was high");
+    @(negedge clk);
+    mbist_en = 1'b0;
+    wait_clk(4);
+    if (mbist_done) fail("mbist_done stayed high after mbist_en fell");
+  endtask
+
   task automatic run_script();
     logic [127:0] word;
     logic [7:0] op;
@@ -773,23 +843,7 @@ module mccall_abe_tb;
 
         OP_RESET: do_reset(int'(a[7:0]), int'(b), int'(c), c[31:20], d);
 
-        OP_BIST: begin
-          mbist_en = 1'b1;
-          waited = 0;
-          while (!mbist_done && waited < int'(a)) begin
-            @(posedge clk);
-            waited++;
-          end
-          if (!mbist_done) fail("mbist_done did not rise");
-          else $display("memory BIST done after %0d cycles, mbist_fail %0d", waited, mbist_fail);
-          if (mbist_fail) fail("mbist_fail is set");
-          if (waited > int'(b)) fail($sformatf("memory BIST took %0d cycles, over %0d", waited, b));
-          wait_clk(8);
-          if (!mbist_done) fail("mbist_done fell while mbist_en was high");
-          mbist_en = 1'b0;
-          wait_clk(4);
-          if (mbist_done) fail("mbist_done stayed high after mbist_en fell");
-        end
+        OP_BIST: run_bist(int'(a), int'(b), int'(c), d);
 
         OP_WAIT_BEAT: begin
           waited = 0;

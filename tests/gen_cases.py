@@ -31,6 +31,8 @@ CORE_READY = 1 << 0
 SETTINGS_BUSY = 1 << 1
 ROUND_MASK = 3 << 2
 ROUND_CLEARING = 3 << 2
+OUTSTANDING = 1 << 5
+PART_BUSY = 0xF << 6
 SATURATED = 1 << 10
 
 # reset selections for the RESET operation
@@ -39,6 +41,12 @@ HOLD, RELEASE = 4, 8
 
 # output ready modes
 READY_ALWAYS, READY_RANDOM, READY_LOW, READY_COUNT, READY_BURSTS = range(5)
+
+# memory BIST: the specification's limit, and March C-'s ten operations on
+# each word through one port; interruptions for the BIST operation
+BIST_MOST = 2600
+BIST_FEWEST = 10 * model.SNAP_DEPTH
+BIST_LOWER, BIST_RESET = 1, 2
 
 FILL_SAMPLES = 16
 SNAP = model.SNAP_DEPTH
@@ -344,6 +352,15 @@ class Case:
             if which & APB:
                 self.apb_reset_values()
 
+    def bist(self, cut=0, kind=0, low=0):
+        """Run memory BIST, interrupted once after cut cycles when kind is given."""
+        self.op("BIST", 20000, BIST_MOST, BIST_FEWEST, cut | kind << 16 | low << 24, cycles=BIST_MOST + cut)
+        if kind == BIST_RESET:
+            self.zones.clear()
+            self.aborts = 0
+            self.snapshots = 0
+            self.next_zone = 0
+
     def power_up(self):
         self.reset(BOTH | RELEASE)
         self.op("WAIT_CLK", 400, cycles=400)
@@ -595,7 +612,7 @@ def case_mbist():
     case.power_up()
 
     case.step("bist")
-    case.op("BIST", 20000, 2600, cycles=2600)
+    case.bist()
     case.op("WAIT_CLK", 400, cycles=400)
     case.settle()
 
@@ -608,7 +625,7 @@ def case_mbist():
     # Records written before the test must not reach the next solve.
     case.step("bist mid round")
     case.capture(profile_snapshot(case, 30), zone=0)
-    case.op("BIST", 20000, 2600, cycles=2600)
+    case.bist()
     case.zones.clear()
     case.op("WAIT_CLK", 400, cycles=400)
     case.sync_line()
@@ -616,11 +633,30 @@ def case_mbist():
     case.poll(STATUS, 0, 1 << 5)
     case.solve()
 
+    # Every partition stays busy until its last result beat is accepted, so
+    # STATUS shows all four busy a third of the way into the correlation.
     case.step("reset mid round")
     case.capture(profile_snapshot(case, 30), zone=0)
     case.capture(profile_snapshot(case, 30), zone=0, poll=False)
     case.op("WAIT_CLK", 1500, cycles=1500)
+    case.read(STATUS, OUTSTANDING | PART_BUSY, OUTSTANDING | PART_BUSY)
     case.reset(CORE)
+    case.op("WAIT_CLK", 400, cycles=400)
+    case.settle()
+    case.sync_line()
+    case.read(COUNTS, 0)
+    case.capture(profile_snapshot(case, 30), zone=0)
+    case.solve()
+
+    case.step("bist twice")
+    case.bist()
+    case.bist()
+
+    # Lowering mbist_en or resetting the core in mid-test starts the test over.
+    case.step("bist restart")
+    case.bist(cut=1200, kind=BIST_LOWER, low=3)
+    case.step("bist reset")
+    case.bist(cut=1500, kind=BIST_RESET)
     case.op("WAIT_CLK", 400, cycles=400)
     case.settle()
     case.sync_line()
@@ -913,11 +949,27 @@ def case_peaks():
         silent[t][40] = clip(1500 * math.sin(0.1 * (t - window)))
     for t in range(256):
         silent[t][41] = silent[t - 5][40] if t >= window + 64 else 0
+
+    # Element 25 carries element 24's positive pulse inverted, so every lag sum
+    # of the pair is negative and its weight is 0 although both have energy.
+    for t in range(256):
+        pulse = clip(1500 * math.sin(math.pi * (t - window + 1) / 74)) if window <= t < window + 72 else 0
+        silent[t][24] = pulse
+        silent[t][25] = -pulse if t < window + 71 else 0
+    sums, energy_a, energy_b = model.pair_sums([r[24] for r in silent], [r[25] for r in silent], window)
+    if max(sums) >= 0 or energy_a * energy_b == 0:
+        raise model.ScenarioError(f"pair (24, 25) peaks at {max(sums)} with energies {energy_a} and {energy_b}")
+
     results = {(i, j): (d, w) for _, _, i, j, _, d, w in model.snapshot_results(silent, window)}
     if results[(8, 9)][1] != 0 or results[(9, 10)][1] != 0:
         raise model.ScenarioError("the silent element has weight")
     if results[(40, 41)][1] == 0:
         raise model.ScenarioError("the late echo has no weight")
+    if results[(24, 25)][1] != 0:
+        raise model.ScenarioError(f"the inverted pair has weight {results[(24, 25)][1]}")
+    if not observable(case, silent, window, 2, sweeps, pin,
+                      lambda r: r[:6] + (16384,) if (r[2], r[3]) == (24, 25) else r):
+        raise model.ScenarioError("a weight for the inverted pair would not show")
     case.capture(silent, zone=2)
 
     # Elements 30 and 31, and 47 and 48, are identical: weight exactly 1.0. The
