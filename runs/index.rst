@@ -105,3 +105,30 @@ Every run that decided something, with the stage it reached. Timing is at the sl
      - -
      - -
      - 26 of 30 mutants caught
+   * - :doc:`part_groute_4`
+     - ``abe_part``
+     - global route with repair, outline 1,279.68 x 918.54 um, lane product in halves
+     - -0.171 placed, -0.046 after the tree, -0.725 routed
+     - -0.541, -0.046, -37.8
+     - +0.051 after the tree, +0.042 routed
+     - 3 (upper channel mouth)
+     - not run
+     - 56.8% utilization at global route
+   * - :doc:`part_route_1`
+     - ``abe_part``
+     - detailed route, ECO, fill, GDS; first whole ``signoff`` run (before the ECO): FAIL
+     - -0.798 extracted (nominal), -1.279 in sign-off, -0.722 after the ECO (1.12 times capacitance)
+     - -48.9, -108.4, -35.6
+     - +0.020, +0.028, +0.031
+     - 0
+     - 0 routing violations; sign-off drc failed metal density
+     - 408,657 um² of cells, 57.0%
+   * - :doc:`top_groute_4`
+     - ``mccall_abe``
+     - placement and trial global routes on the new partition outline
+     - -0.44 placed
+     - -0.76 placed
+     - -0.73 placed
+     - 1,948 after 5 rounds (trial), full route not finished
+     - not run
+     - 3,659.52 x 1,980.72 um, 401,588 um² of own cells placed

@@ -2,9 +2,9 @@
 
 mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac ultrasound receive ASIC. It takes the beamformer's focused RF for 64 elements, cross-correlates common-midpoint element pairs over 16 lags, and solves correlation-weighted normal equations for four depth zones. The 64 delay corrections of each zone go back to the beamformer's delay table. It is hardened in IHP SG13G2 at 137.5 MHz as a top level, `mccall_abe`, that holds four copies of one hardened partition, `abe_part`, and 18 SRAMs.
 
-![Placed top level with scan and spares: the west strip with the input, broadcast and output banks and the two record SRAMs, and the 2x2 partition array](runs/pictures/mccall_abe_place.png)
+![Routed partition abe_part: the four snapshot SRAMs in the east, the lanes and control logic in the west, ports on the west edge](runs/pictures/abe_part_final.png)
 
-The design is **not signed off**. Both levels have scan, spare clusters and clock trees, and reach global route. The partition's global route still overflows where nets cross its SRAMs, so neither level is detailed-routed yet, and no whole `signoff` run has been made. The flow's later stages (detailed route with decap and antenna repair, filler, metal fill, extraction and GDS) are written but have not run on this design.
+The design is **not signed off**. The partition `abe_part` is routed, filled and streamed to GDS, with an ECO on its routed database, and has had one whole `signoff` run, which failed (see below). The top level `mccall_abe` is placed on the routed partition's outline and has its clock tree and global route under way; it has not been routed in detail, and no whole `signoff` run of the top has been made.
 
 The RTL is frozen. Its last change splits each lane's product into two half products (design review D6), because the full 12 x 12 product missed the clock by 1.2 ns at the partition's global route.
 
@@ -14,27 +14,40 @@ The RTL is frozen. Its last change splits each lane's product into two half prod
 |---|---|---|---|
 | Window throughput (`pair_cycles`) | at most 136 cycles | 136 | bench `workload` |
 | Snapshot (`snapshot_cycles`) | at most 4,400 cycles | 4,389 | bench `workload` |
-| Input latency, port to snapshot write | at most 5 cycles | 4 on the RTL and the placed netlists with scan; the check fails on the netlists after the clock trees (wrong samples, listed in `signoff/pending`) | bench; `checks/input_latency.sh` |
-| Partition size, synthesized | 34,000 cells (ceiling) | 17,985 with its 4 macros, 16,853 without buffers and ties | [part_place_2](runs/part_place_2.rst) |
-| Top's own size | 28,000 cells (ceiling) | 16,157 | [top_groute_2](runs/top_groute_2.rst) |
-| Partition utilization | 53 +- 2% | 54.9% placed, with scan, spares and shared ties | [part_scan_cts_1](runs/part_scan_cts_1.rst) |
-| Partition setup at placement | WNS no worse than -0.36 ns | -0.199 ns with scan | [part_scan_cts_1](runs/part_scan_cts_1.rst) |
-| Partition after the clock tree | met | setup -0.069 ns, hold +0.051 ns, SRAMs 0.737 ns ahead | [part_scan_cts_1](runs/part_scan_cts_1.rst) |
-| Partition global-route overflow | 0 | 184 in the first route with every round of rip-up, before repair (384 after 5 rounds; 1,399 before the layer derating was eased) | [part_groute_3](runs/part_groute_3.rst) |
-| Lanes out of the SRAM channels | none inside | 26 of 410 lane registers inside | [part_place_2](runs/part_place_2.rst) |
-| Scan chains | every flop in a chain | partition 563, 563, 563, 561; top 3,141, 3,141, 3,141, 3,131 and APB 338; the shift simulation passes on both levels' netlists after their trees, and no control output is unknown after reset | [part_scan_cts_1](runs/part_scan_cts_1.rst), `checks/scan_shift.sh` |
-| Top setup at placement | WNS no worse than -0.36 ns | -0.04 ns with scan (placed partition's views) | [top_cts_1](runs/top_cts_1.rst) |
-| Top after the clock tree | met | setup -0.01 ns, hold +0.05 ns, SRAMs 0.813 ns and partitions 1.769 ns ahead | [top_cts_1](runs/top_cts_1.rst) |
+| Input latency, port to snapshot write | at most 5 cycles | 4 on the RTL and placed netlists; the failure after the clock trees was an undriven `part_id` left by scan stitching (design review D5), fixed in the flow; not run again on final netlists | bench; `checks/input_latency.sh` |
+| Partition outline | 53 +- 2% utilization | 1,279.68 x 918.54 um: 50.1% placed, 56.8% at global route, 57.0% routed (408,657 um² of cells); listed | [part_groute_4](runs/part_groute_4.rst), [part_route_1](runs/part_route_1.rst) |
+| Partition global route | no overflow | 0 in the first route, 3 at the upper channel's mouth after repair, 0 in the route stage's own route | [part_groute_4](runs/part_groute_4.rst) |
+| Partition detailed route | no DRC, no antenna violation | 0 violations, 0 antenna violations after the ECO | [part_route_1](runs/part_route_1.rst) |
+| Partition setup, extracted, slow corner (1.12 times capacitance) | met | -1.279 ns before the ECO (sign-off), -0.722 ns after it (flow), TNS -35.6 ns | [part_route_1](runs/part_route_1.rst) |
+| Partition hold, extracted | met | +0.031 ns | [part_route_1](runs/part_route_1.rst) |
+| Decap share | at least half of the empty rows | 81.5% | [part_route_1](runs/part_route_1.rst) |
+| Lanes out of the SRAM channels | none inside | 30 of 514 lane registers inside; listed | CI floorplan check |
+| Top setup at placement | WNS no worse than -0.36 ns | -0.44 ns (routed partition's outline, placed partition's views) | `build/mccall_abe/place.log` |
+| Top global route | no overflow | trial on the earlier placement: 1,948 overflows over the SRAMs after 5 rounds; the SRAMs were moved apart, the new route is not finished | [top_groute_4](runs/top_groute_4.rst) |
 | Channels between partitions | at most 80 um | 79.80 and 79.68 um | [top_groute_1](runs/top_groute_1.rst) |
-| Top at global route, after repair | met, no overflow | setup -0.47 ns, hold -0.51 ns; 54 overflows round the lower record SRAM, none in the channels | [top_cts_1](runs/top_cts_1.rst) |
-| Channel use | at most 70% of raw tracks | 76.2% and 71.8% | [top_cts_1](runs/top_cts_1.rst) |
-| Partition static IR, north feed only | 0.6% | 0.58% at 1.25 times peak power (estimate: placed cells, 0.2 activity) | `checks/phys/ir.tcl` |
-| Top static IR, its own cells | 1.0% at peak power (15 mV at 1.25 times) | 12.9 mV VDD, 11.0 mV VSS at 1.25 times (estimate: copies of the top after its tree, rebuilt with the new grid, 0.2 activity) | `checks/phys/ir.tcl` |
-| Bench mutants | 26 of 30, and 14 of 20 in control | 26 of 30, and 16 of 20 | CI `ci_function` |
-| Coverage | 90% of lines and branches | 99.41% of lines, 98.39% of branches, no exclusions | CI `ci_function` |
-| Memory BIST, 18 SRAMs | passes | passes in RTL simulation | bench `mbist` |
+| Channel use | at most 70% of raw tracks | 74.9% and 74.8% (trial route on the earlier placement); listed | `build/mccall_abe/5_groute_channels.rpt` |
+| Bench mutants, top draw | 85% | 26 of 30 (86.7%), control 80% | CI `ci_function` |
+| Bench mutants, partition draw | 85% | 25 of 30 (83.3%); listed | partition `signoff` run, `--only mutants` |
+| Coverage | 90% of lines and branches | passes in the partition's `signoff` run and in CI | CI `ci_function` |
+| Memory BIST, 18 SRAMs | passes | passes in RTL and in the partition's gate-level simulation | bench `mbist`, partition `signoff` run (`gatesim`) |
 
-Detailed routing, antenna repair, decap and filler, metal fill, GDS, DRC, LVS, extracted timing, flat timing, the gate-level BIST and the whole `signoff` run of either level have not run yet. The project's own checks of the final netlists and databases (`make checks`) are written and were seen to fail on bad inputs, but have no final database to run on.
+### First whole `signoff` run of the partition
+
+The run on the routed partition before its ECO (figures in `runs/signoff.csv`) passed lock, design, size, structure, placement, crossings, grid, equiv, routing, lvs, parasitics, corners, macros, power, bench, coverage, constrained, clocks, sdc, ir, gatesim and rtl. It failed:
+
+| Check | Result | Done since |
+|---|---|---|
+| slack | setup -1.279 ns in `func` and `mbist` at the slow corner, 173 endpoints | the flow now times at sign-off's 1.12 and 0.88 times capacitance; the ECO brought it to -0.722 ns |
+| electrical | 53 pins over the slew limit (3.30 ns against 2.51 ns), one pin at 313.6 fF | the ECO repairs slew and capacitance first |
+| antenna | 5 nets, ratios up to 373.65 against 200 | passes in the second run, after the ECO |
+| drc | global density of Metal2, Metal3 and Metal4 at 24.4%, 29.9% and 33.5% against 35% | the project's fill rules gave 36.0%, 38.6% and 44.0% on the same layout |
+| mutants | 23 of 30 (76.7%) | 25 of 30 with new bench checks; listed |
+
+A second whole run on the layout after the ECO was started; its verdict is not part of this state.
+
+### Sizes for the die area
+
+The routed partition holds 408,657 um² of standard cells. At 53% of the core outside its SRAMs and their 10 um halos, that needs about 771,000 um², an outline of about 1,310 x 940 um (1.23 mm²) at the same aspect. With the top's 980 um strip, 80 um channels and margins, the top outline is then about 3,720 x 2,020 um. The top's own cells take 401,588 um² placed (20.4% of its free area); its routed area is not known yet.
 
 ## Layout of the repository
 
