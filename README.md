@@ -4,7 +4,7 @@ mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac
 
 ![Routed partition abe_part: the four snapshot SRAMs in the east, the lanes and control logic in the west, ports on the west edge](runs/pictures/abe_part_final.png)
 
-The design is **not signed off**. The partition `abe_part` is routed, filled and streamed to GDS, with an ECO on its routed database, and has had one whole `signoff` run, which failed (see below). The top level `mccall_abe` is placed on the routed partition's outline and has its clock tree and global route under way; it has not been routed in detail, and no whole `signoff` run of the top has been made.
+The design is **not signed off**. The partition `abe_part` is routed, filled and streamed to GDS, with an ECO on its routed database, and has had two whole `signoff` runs; the second fails only slack and electrical, with mutants open (see below). The top level `mccall_abe` is placed on the routed partition's outline and has its clock tree and global route under way; it has not been routed in detail, and no whole `signoff` run of the top has been made.
 
 The RTL is frozen. Its last change splits each lane's product into two half products (design review D6), because the full 12 x 12 product missed the clock by 1.2 ns at the partition's global route.
 
@@ -17,8 +17,8 @@ The RTL is frozen. Its last change splits each lane's product into two half prod
 | Input latency, port to snapshot write | at most 5 cycles | 4 on the RTL and placed netlists; the failure after the clock trees was an undriven `part_id` left by scan stitching (design review D5), fixed in the flow; not run again on final netlists | bench; `checks/input_latency.sh` |
 | Partition outline | 53 +- 2% utilization | 1,279.68 x 918.54 um: 50.1% placed, 56.8% at global route, 57.0% routed (408,657 um² of cells); listed | [part_groute_4](runs/part_groute_4.rst), [part_route_1](runs/part_route_1.rst) |
 | Partition global route | no overflow | 0 in the first route, 3 at the upper channel's mouth after repair, 0 in the route stage's own route | [part_groute_4](runs/part_groute_4.rst) |
-| Partition detailed route | no DRC, no antenna violation | 0 violations, 0 antenna violations after the ECO | [part_route_1](runs/part_route_1.rst) |
-| Partition setup, extracted, slow corner (1.12 times capacitance) | met | -1.279 ns before the ECO (sign-off), -0.722 ns after it (flow), TNS -35.6 ns | [part_route_1](runs/part_route_1.rst) |
+| Partition detailed route | no DRC, no antenna violation | 0 violations, 0 antenna violations after the ECO; sign-off drc and antenna pass | [part_route_1](runs/part_route_1.rst) |
+| Partition setup, extracted, slow corner (1.12 times capacitance) | met | -1.279 ns before the ECO, -0.722 ns after it (TNS -35.6 ns), the same in the flow and in sign-off | [part_route_1](runs/part_route_1.rst) |
 | Partition hold, extracted | met | +0.031 ns | [part_route_1](runs/part_route_1.rst) |
 | Decap share | at least half of the empty rows | 81.5% | [part_route_1](runs/part_route_1.rst) |
 | Lanes out of the SRAM channels | none inside | 30 of 514 lane registers inside; listed | CI floorplan check |
@@ -43,7 +43,7 @@ The run on the routed partition before its ECO (figures in `runs/signoff.csv`) p
 | drc | global density of Metal2, Metal3 and Metal4 at 24.4%, 29.9% and 33.5% against 35% | the project's fill rules gave 36.0%, 38.6% and 44.0% on the same layout |
 | mutants | 23 of 30 (76.7%) | 25 of 30 with new bench checks; listed |
 
-A second whole run on the layout after the ECO was started; its verdict is not part of this state.
+A second whole run on the layout after the ECO (figures in `runs/signoff.csv`) ended with SIGNOFF FAIL on two checks: slack (setup -0.722 ns at the slow corner in `func` and `mbist`, 105 endpoints, hold +0.031 ns) and electrical (14 pins over the slew limit, 2.999 ns against 2.507 ns). Mutants stand open on the pending list. Every other check passed, drc and antenna included.
 
 ### Sizes for the die area
 
