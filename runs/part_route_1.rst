@@ -42,3 +42,26 @@ ECO
 ---
 
 The ECO stage takes the routed database, times it from an extraction made in a session of its own, and repairs setup and hold. On the extracted wires the setup repair needed only 39 larger cells, 43 pin swaps and one buffer for its 128 endpoints (WNS -0.798 to +0.001 ns before the new routes). The first version kept the routed wires and rerouted the nets it had touched. The router stopped on wires that it had written itself (``DRT-1010``, a non-orthogonal wire on nets that the ECO never touched), so the stage now drops every signal wire and routes again from new guides.
+
+The first whole ``signoff`` run, on the layout before the ECO, also showed that sign-off takes the nominal extraction at 1.12 and 0.88 times its capacitance. The ECO and the final stage now read SPEF scaled the same way, and the ECO repairs slew and capacitance before setup and hold. With the scaled SPEF the ECO read -1.279 ns before its repairs, exactly the sign-off figure, and -0.215 ns after them (15 endpoints). Routed again from new guides, with two antenna rounds, it ended at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - routing violations, antenna violations
+     - 0, 5
+     - 0, 0
+   * - setup WNS, TNS (slow, 1.12 times capacitance)
+     - -1.279 ns, -108.4 ns
+     - -0.722 ns, -35.6 ns
+   * - hold (fast, 0.88 times capacitance)
+     - +0.028 ns
+     - +0.031 ns
+   * - sign-off failures
+     - mutants, antenna, drc, slack, electrical
+     - slack, electrical (mutants open)
+
+The new routes gave back about half a nanosecond of what the repairs had found on the old wires, so a second round on the new wires is the next step. The sign-off drc passed with the project's fill rules.
