@@ -142,7 +142,8 @@ $(TOP)/cts.inputs: flow/mccall_abe/cts.tcl flow/mccall_abe/clock_gates.tcl flow/
 $(TOP)/groute.inputs: flow/mccall_abe/groute.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/route.inputs: flow/mccall_abe/route.tcl flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/eco.inputs: flow/mccall_abe/eco.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
-$(TOP)/final.inputs: flow/mccall_abe/final.tcl flow/common/fill.json flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh flow/mccall_abe/activ_fill.py $(TOP_COMMON)
+$(TOP)/eco2.inputs: flow/mccall_abe/eco2.tcl flow/mccall_abe/supplies.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
+$(TOP)/final.inputs: flow/mccall_abe/final.tcl flow/mccall_abe/supplies.tcl flow/common/fill.json flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh flow/mccall_abe/activ_fill.py $(TOP_COMMON)
 
 $(PART)/scan_chains.txt: $(PART)/6_place.odb
 $(PART)/clock_latency.txt: $(PART)/final.gds
@@ -168,7 +169,15 @@ $(TOP)/7_eco.odb: $(TOP)/6_route.odb $(TOP)/eco.inputs
 	python3 flow/common/scale_spef.py $(TOP)/7_eco_before.spef $(TOP)/7_eco_before_fast.spef 0.88
 	$(OPENROAD) flow/mccall_abe/eco.tcl > $(TOP)/eco.log 2>&1
 
-$(TOP)/final.gds: $(TOP)/7_eco.odb $(TOP)/final.inputs
+# Second ECO on the first one's routes, mending the whole run's misses at their cells
+$(TOP)/8_eco2.odb: $(TOP)/7_eco.odb $(TOP)/eco2.inputs
+	@echo "make: mccall_abe eco2"
+	EXTRACT_DB=$(TOP)/7_eco.odb EXTRACT_SPEF=$(TOP)/8_eco2_before.spef $(OPENROAD) flow/common/extract.tcl > $(TOP)/eco2_extract.log 2>&1
+	python3 flow/common/scale_spef.py $(TOP)/8_eco2_before.spef $(TOP)/8_eco2_before_slow.spef 1.12
+	python3 flow/common/scale_spef.py $(TOP)/8_eco2_before.spef $(TOP)/8_eco2_before_fast.spef 0.88
+	$(OPENROAD) flow/mccall_abe/eco2.tcl > $(TOP)/eco2.log 2>&1
+
+$(TOP)/final.gds: $(TOP)/8_eco2.odb $(TOP)/final.inputs
 	@echo "make: mccall_abe final"
 	$(OPENROAD) flow/mccall_abe/final.tcl > $(TOP)/final.log 2>&1
 	flow/common/gds.sh mccall_abe $(PART_VIEWS)/abe_part.lef $(PART)/final.gds

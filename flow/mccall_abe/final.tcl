@@ -1,7 +1,7 @@
 # Top-level final views
 
 source [file join [file dirname [info script]] plan.tcl]
-read_db $build_dir/7_eco.odb
+read_db $build_dir/8_eco2.odb
 source [file join [file dirname [info script]] libs.tcl]
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/mccall_abe/func.sdc
@@ -22,6 +22,10 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# Connect the supplies of every cell
+source [file join [file dirname [info script]] supplies.tcl]
+connect_supplies
 
 # Add metal fill
 density_fill -rules $project_root/flow/common/fill.json

@@ -1,0 +1,313 @@
+# Top-level second ECO, on the routed result of the first, with its routes kept
+#
+# The whole sign-off run on the first ECO's layout left four kinds of miss, each on a few
+# cells: cells that placement and the ECO created by script had their supply pins on no
+# net; the NOR of two partitions' mbist_fail outputs drove a 1.36 mm route at 2.69 ns of
+# slew and 416 fF against 2.507 ns and 300 fF; one tie cell 400 um away drove the bit-mask
+# pins of a solver SRAM at 0.398 ns of slew at the fast corner against 0.38 ns; and one
+# partition output (res_last[3]) reached its hold buffer at the loads through 920 um of
+# Metal2, an antenna that five rounds of diodes did not clear. This stage mends each at its
+# cause and times the result on the first ECO's extracted wires.
+
+source [file join [file dirname [info script]] plan.tcl]
+read_db $build_dir/7_eco.odb
+source [file join [file dirname [info script]] libs.tcl]
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/mccall_abe/func.sdc
+source $project_root/flow/common/post_place.tcl
+source $project_root/flow/common/finish.tcl
+source $project_root/flow/common/eco_routes.tcl
+source [file join [file dirname [info script]] supplies.tcl]
+free_test_controls
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set block [ord::get_db_block]
+cd $project_root
+
+# Time the routed layout from its extraction, scaled to the sign-off corners
+read_spef -corner slow $build_dir/8_eco2_before_slow.spef
+read_spef -corner fast $build_dir/8_eco2_before_fast.spef
+puts "eco2: first ECO, extracted, before the second"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Nets over the antenna ratio on the routed layout
+set antenna_count [check_antennas -report_file $build_dir/8_eco2_antennas_before.rpt]
+set antenna_nets {}
+set channel [open $build_dir/8_eco2_antennas_before.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+    lappend antenna_nets $name
+  }
+}
+close $channel
+puts "eco2: $antenna_count antenna violations on [llength $antenna_nets] nets before the ECO"
+
+# Note the routed nets, then take out filler and decap
+set signatures [eco_net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set fill [eco_take_out_fill]
+
+# Open the global router for incremental work
+# Sizing with the router closed crashed OpenROAD (GlobalRouter::addDirtyNet in swapMaster).
+global_route -start_incremental
+
+# Put a new cell in front of an input pin or behind an output pin
+# The cell sits at the given point; the pin keeps its place and the router takes the rest.
+proc eco2_insert {iterm master_name name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set new [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $new
+  if {[$iterm isOutputSignal]} {
+    [$cell findITerm A] connect $new
+    [$cell findITerm X] connect $net
+  } else {
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $new
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Drive each antenna net from a buffer at its driver
+# A net that keeps an antenna after the diode rounds runs long on one layer to a gate far
+# from its driver, as a partition output to its hold buffer at the loads does. A buffer
+# beside the driver's pin puts a diffusion on the long route, so no gate sees it alone.
+set antenna_buffers 0
+foreach name $antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco2: antenna report names net $name, which is not in the design"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco2: antenna net $name has no driving cell pin"
+  }
+  lassign [$driver getAvgXY] ok x y
+  eco2_insert $driver sg13g2_buf_4 antenna_buffer_$antenna_buffers $x $y
+  incr antenna_buffers
+}
+puts "eco2: $antenna_buffers antenna nets driven from a buffer at their driver"
+
+# Give the SRAMs' tied pins tie cells of their own beside them
+# One tie cell served the bit-mask pins of a solver SRAM 400 um away. Each tie net with
+# macro pins gets a tie cell for every eight of them, at their centre.
+set tie_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set macro_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getInst] getName] ni [lmap n {0 1 2 3} {string cat u_part $n}]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $macro_pins]} continue
+  set tie_master [[$driver getInst] getMaster]
+  if {![string match {sg13g2_tie*} [$tie_master getName]]} continue
+  set macro_pins [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] ok ax ay
+    lassign [$b getAvgXY] ok bx by
+    expr {$ay == $by ? $ax - $bx : $ay - $by}}}} $macro_pins]
+  for {set first 0} {$first < [llength $macro_pins]} {incr first 8} {
+    set group [lrange $macro_pins $first [expr {$first + 7}]]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set name sram_tie_$tie_cells
+    set cell [odb::dbInst_create $block $tie_master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    foreach mterm [$tie_master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        [$cell findITerm [$mterm getName]] connect $out
+      }
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $cell setPlacementStatus PLACED
+    incr tie_cells
+  }
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco2: $tie_cells tie cells placed beside SRAM pins"
+
+# Size on the extracted wires
+# No buffering, cloning or pin swap: each of those makes nets without parasitics.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -max_passes 50
+
+# Mend the drivers still over the slew or capacitance limit
+# A driver one step stronger keeps its net and the net's extraction. A gate with no
+# stronger size gets a buffer: beside it on a short net, half way to its loads on a long
+# one, as the NOR of the mbist_fail outputs needs on its 1.36 mm route.
+report_check_types -max_slew -max_capacitance -violators > $build_dir/8_eco2_electrical.rpt
+set channel [open $build_dir/8_eco2_electrical.rpt]
+set electrical_report [read $channel]
+close $channel
+set drivers {}
+foreach line [split $electrical_report "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> inst_name term_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco2: electrical report names $inst_name, which is not in the design"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni $drivers} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+}
+set resized 0
+set buffered 0
+foreach name $drivers {
+  set inst [$block findInst $name]
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    error "eco2: $name, a macro, drives a net over the slew or capacitance limit"
+  }
+  set sized 0
+  if {[regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master_name -> base drive]} {
+    foreach stronger {2 4 8 16} {
+      if {$stronger <= $drive} continue
+      set master [[ord::get_db] findMaster ${base}_$stronger]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr resized
+        set sized 1
+        break
+      }
+    }
+  }
+  if {$sized} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] ok dx dy
+    set far 0
+    set xs {}
+    set ys {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] ok lx ly
+      lappend xs $lx
+      lappend ys $ly
+      set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    set x $dx
+    set y $dy
+    if {$far > 500 * [$block getDbUnitsPerMicron]} {
+      set x [expr {round(($dx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0)}]
+      set y [expr {round(($dy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0)}]
+    }
+    eco2_insert $iterm sg13g2_buf_4 slew_buffer_$buffered $x $y
+    incr buffered
+  }
+}
+puts "eco2: of the drivers over the slew or capacitance limit, $resized sized up and $buffered given a buffer"
+
+# Repair hold at the fast corner on the same wires
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+puts "eco2: after the changes, on the extracted wires (new nets unwired)"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Legalize only what changed
+# Unchanged cells are locked, so that only resized and new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    incr changed
+  }
+}
+puts "eco2: $changed resized or new cells to legalize"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Connect the supplies of every cell, those made by script included
+connect_supplies
+
+# Keep the wires of the nets that the ECO left alone
+eco_put_back_decap $fill
+eco_drop_changed_wires $signatures
+global_route -end_incremental -allow_congestion -congestion_iterations 20
+
+# Route and repair the antennas left
+detailed_route -output_drc $build_dir/8_eco2_drc.rpt -verbose 1
+for {set round 0} {$round < 5} {incr round} {
+  set violations [check_antennas -report_file $build_dir/8_eco2_antennas.rpt]
+  puts "eco2: $violations antenna violations, round $round"
+  if {$violations == 0} break
+  eco_clear_decap_at_antennas $build_dir/8_eco2_antennas.rpt 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_route -output_drc $build_dir/8_eco2_drc.rpt -verbose 1
+}
+
+# Fill the rest of the rows
+eco_fill_rows
+connect_supplies
+check_placement -verbose
+report_decap_share
+
+write_db $build_dir/8_eco2.odb
+puts "eco2: wrote $build_dir/8_eco2.odb"
+
+# Time the result from a new extraction, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_eco2_after.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 flow/common/scale_spef.py $build_dir/8_eco2_after.spef $build_dir/8_eco2_after_$corner.spef $factor
+  read_spef -corner $corner $build_dir/8_eco2_after_$corner.spef
+}
+puts "eco2: after the second ECO, extracted"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
