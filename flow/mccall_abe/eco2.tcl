@@ -1,13 +1,13 @@
 # Top-level second ECO, on the routed result of the first, with its routes kept
 #
-# The whole sign-off run on the first ECO's layout left four kinds of miss, each on a few
-# cells: cells that placement and the ECO created by script had their supply pins on no
-# net; the NOR of two partitions' mbist_fail outputs drove a 1.36 mm route at 2.69 ns of
-# slew and 416 fF against 2.507 ns and 300 fF; one tie cell 400 um away drove the bit-mask
-# pins of a solver SRAM at 0.398 ns of slew at the fast corner against 0.38 ns; and one
-# partition output (res_last[3]) reached its hold buffer at the loads through 920 um of
-# Metal2, an antenna that five rounds of diodes did not clear. This stage mends each at its
-# cause and times the result on the first ECO's extracted wires.
+# The whole sign-off runs on the first ECO's layout left misses on a few cells each, mended
+# here at their causes: cells created by script with their supply pins on no net, the NOR
+# of two partitions' mbist_fail outputs driving a 1.36 mm route at 2.69 ns and 416 fF, one
+# tie cell 400 um from the bit-mask pins of a solver SRAM (0.398 ns of slew at the fast
+# corner), one partition output reaching its hold buffer through 920 um of Metal2 (an
+# antenna that five rounds of diodes did not clear), the APB reset synchronizer missing
+# removal in shift by 1 ps, and the grid's margin bridges shorting VDD to VSS on Metal5
+# under the lower SRAM. The result is timed on the first ECO's extracted wires.
 
 source [file join [file dirname [info script]] plan.tcl]
 read_db $build_dir/7_eco.odb
@@ -52,6 +52,125 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set fill [eco_take_out_fill]
+
+# Cut back the margin bridges that cross an SRAM's straps
+# A strip strap that stops at the lower SRAM's first Metal5 strap, 20.8 um inside the core,
+# got its VDD bridge on Metal5 from the bar all the way to that end, across the SRAM's VSS
+# strap and via stacks below it: a VDD to VSS short on Metal5 under each of the 14 strip
+# pairs. The bridge now ends 5 um inside the core, still under the TopMetal1 that joins it
+# to the strap, and its TopVia1 array is replaced by one of the grid's 4 um arrays there.
+proc trim_margin_bridges {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set metal5 [$tech findLayer Metal5]
+  set reach [expr {5 * $units}]
+  set spacing [expr {2 * $units}]
+  set short_via ""
+  foreach via [$block getVias] {
+    if {[$via getName] eq "via5_6_10000_4000_4_11_840_840"} {
+      set short_via $via
+    }
+  }
+  if {$short_via eq ""} {
+    error "eco2: the grid's 10 x 4 um TopVia1 array is not in the design"
+  }
+  set trimmed 0
+  foreach pair {{VDD VSS} {VSS VDD}} {
+    lassign $pair net_name other_name
+    set others {}
+    foreach wire [[$block findNet $other_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set layers {}
+          if {[$box getTechVia] ne "NULL"} {
+            set layers [list [[[$box getTechVia] getBottomLayer] getName] [[[$box getTechVia] getTopLayer] getName]]
+          } elseif {[$box getBlockVia] ne "NULL"} {
+            set layers [list [[[$box getBlockVia] getBottomLayer] getName] [[[$box getBlockVia] getTopLayer] getName]]
+          }
+          if {"Metal5" ni $layers} continue
+        } elseif {[$box getTechLayer] ne $metal5} {
+          continue
+        }
+        lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set bridges {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set crossed {}
+        foreach other $others {
+          lassign $other ox0 oy0 ox1 oy1
+          if {$ox1 > $x0 && $ox0 < $x1 && $oy1 > $y0 && $oy0 < $y1} {
+            lappend crossed $other
+          }
+        }
+        if {![llength $crossed]} continue
+        if {$y0 < [$core yMin] && $y1 > [$core yMin]} {
+          set end [expr {[$core yMin] + $reach}]
+          foreach other $crossed {
+            set end [expr {min($end, [lindex $other 1] - $spacing)}]
+          }
+          lappend bridges [list $wire $box south $end [list $x0 $y0 $x1 $end] [list [$core yMin] $end]]
+        } elseif {$y1 > [$core yMax] && $y0 < [$core yMax]} {
+          set end [expr {[$core yMax] - $reach}]
+          foreach other $crossed {
+            set end [expr {max($end, [lindex $other 3] + $spacing)}]
+          }
+          lappend bridges [list $wire $box north $end [list $x0 $end $x1 $y1] [list $end [$core yMax]]]
+        } else {
+          error [format "eco2: %s Metal5 at (%.2f, %.2f) crosses %s and is no margin bridge" \
+            $net_name [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] $other_name]
+        }
+      }
+    }
+
+    foreach bridge $bridges {
+      lassign $bridge wire box side end keep via_span
+      lassign $keep x0 y0 x1 y1
+      lassign $via_span via_y0 via_y1
+      if {$via_y1 - $via_y0 < 4 * $units} {
+        error "eco2: no room for the TopVia1 array of the bridge at [expr {$x0 / double($units)}] um"
+      }
+
+      # Vias of the bridge that reach past its new end
+      set net_boxes {}
+      foreach net_wire [[$wire getNet] getSWires] {
+        lappend net_boxes {*}[$net_wire getWires]
+      }
+      foreach via_box $net_boxes {
+        if {![$via_box isVia] || [$via_box getBlockVia] eq "NULL"} continue
+        if {[[[$via_box getBlockVia] getBottomLayer] getName] ne "Metal5"} continue
+        if {[$via_box xMin] != $x0 || [$via_box xMax] != $x1} continue
+        if {($side eq "south" && [$via_box yMax] > $end && [$via_box yMin] < [$box yMax]) ||
+            ($side eq "north" && [$via_box yMin] < $end && [$via_box yMax] > [$box yMin])} {
+          odb::dbSBox_destroy $via_box
+        }
+      }
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire $metal5 {*}$keep STRIPE
+      set centre_y [expr {$side eq "south" ? $via_y0 + 2 * $units : $via_y1 - 2 * $units}]
+      set via_box [odb::dbSBox_create $wire $short_via [expr {($x0 + $x1) / 2}] $centre_y STRIPE]
+      foreach placed [$wire getWires] {
+        if {![$placed isVia] || [$placed getBlockVia] ne $short_via || [$placed xMin] != $x0} continue
+        if {[$placed yMin] < $via_y0 || [$placed yMax] > $via_y1} continue
+        set via_box ""
+      }
+      if {$via_box ne ""} {
+        error "eco2: the new TopVia1 array of the bridge at [expr {$x0 / double($units)}] um is not where intended"
+      }
+      incr trimmed
+    }
+  }
+  puts "eco2: $trimmed margin bridges cut back clear of the SRAM straps"
+}
+trim_margin_bridges
 
 # Open the global router for incremental work
 # Sizing with the router closed crashed OpenROAD (GlobalRouter::addDirtyNet in swapMaster).
@@ -237,6 +356,20 @@ foreach name $drivers {
   }
 }
 puts "eco2: of the drivers over the slew or capacitance limit, $resized sized up and $buffered given a buffer"
+
+# Delay the reset into the APB reset synchronizer
+# In shift, test_mode bypasses the synchronizer and presetn reaches its flops directly,
+# which missed removal by 1 ps at the fast corner, as the core's had before the first ECO.
+# Recovery there has over 19 ns to spare.
+foreach stage {stage1 stage2} {
+  set inst [$block findInst "u_regs.u_apb_reset.${stage}\$_DFF_PN0_"]
+  if {$inst eq "NULL"} {
+    error "eco2: no u_regs.u_apb_reset.$stage flop"
+  }
+  set pin [$inst findITerm RESET_B]
+  lassign [$pin getAvgXY] ok x y
+  eco2_insert $pin sg13g2_dlygate4sd3_1 apb_reset_delay_$stage $x $y
+}
 
 # Repair hold at the fast corner on the same wires
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
