@@ -132,3 +132,8 @@ The plan was reviewed against the requirements before any design work, by review
      - serious
      - Each lane multiplies by the two halves of ``b`` into two product registers and joins them in the accumulate stage's adder. The lane's latency and results are unchanged.
      - Partition global route timing; partition unit test and the top-level bench
+   * - D7
+     - The top's grid joined each strip strap to the south VDD bar through a Metal5 bridge that ran up to the strap's end. Over the lower SRAM that end lies 20.8 um inside the core, so the 14 bridges and their TopVia1 arrays crossed the SRAM grid's first VSS strap and its Metal4 via stacks: VDD shorted to VSS on Metal5. The grid stage checks no strap against another grid's shapes.
+     - critical
+     - The second ECO cuts each bridge back to 5 um inside the core, below the SRAM's straps, with a 4 um TopVia1 array to the TopMetal1 join. The grid stage itself still draws the long bridge and is to end it at the core's edge at the next rebuild.
+     - Top sign-off lvs and routing (short on Metal5 before, none after)

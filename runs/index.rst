@@ -231,3 +231,12 @@ Every run that decided something, with the stage it reached. Timing is at the sl
      - 0 in the whole die
      - 0 routing violations, 1 antenna net
      - die 3,659.52 x 1,980.72 um
+   * - :doc:`top_eco2_9`
+     - ``mccall_abe``
+     - second ECO on kept routes, final and whole sign-off
+     - 0.00 before, +0.19 final
+     - 0.00
+     - +0.07 final
+     - 0 in the whole die
+     - 0 routing violations, 0 antenna nets
+     - die 3,659.52 x 1,980.72 um

@@ -15,16 +15,16 @@ abe_part,timed_endpoints,17043
 abe_part,wire_length_um,1.4304e+06
 mccall_abe,bench_pair_cycles,136
 mccall_abe,bench_snapshot_cycles,4389
-mccall_abe,cell_area_um2,477283
-mccall_abe,core_area_um2,6.94144e+06
+mccall_abe,cell_area_um2,486787
+mccall_abe,core_area_um2,6.96877e+06
 mccall_abe,die_area_um2,7.24848e+06
 mccall_abe,excepted_endpoints,1230
 mccall_abe,exceptions,25
-mccall_abe,hold_slack_ns,-0.173285
+mccall_abe,hold_slack_ns,0.065838
 mccall_abe,max_delays_ns,47.272
 mccall_abe,period_ns,7.272
-mccall_abe,power_mw,64.6353
-mccall_abe,setup_slack_ns,-0.730576
+mccall_abe,power_mw,65.1025
+mccall_abe,setup_slack_ns,0.186329
 mccall_abe,synth_cells,16157
-mccall_abe,timed_endpoints,30310
-mccall_abe,wire_length_um,2.32445e+06
+mccall_abe,timed_endpoints,30278
+mccall_abe,wire_length_um,2.37405e+06
