@@ -4,7 +4,7 @@ mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac
 
 ![Routed partition abe_part: the four snapshot SRAMs in the east, the lanes and control logic in the west, ports on the west edge](runs/pictures/abe_part_final.png)
 
-The design is **not signed off** as a whole. The partition `abe_part` is: its whole `signoff` run on the layout of its second ECO ends with **SIGNOFF PASS abe_part** (29 passed), setup +0.029 ns and hold +0.061 ns ([part_eco_5](runs/part_eco_5.rst)). The top level `mccall_abe` was rebuilt from synthesis on that partition's views, with the partitions' scan inputs tied low in the RTL and each scan join gated with `scan_en`, the broadcast bus forked to the east pair, ECO repairs on the extraction and the new grid. It reached a filled GDS with setup 0.00 ns and hold +0.07 ns in the flow's final extraction, no overflow, no routing violation and one antenna net; 3 slew pins and 1 capacitance pin remain in the flow's report ([top_outline_8](runs/top_outline_8.rst)). The flat IR check on that layout passes (VDD 22.54 mV, VSS 22.64 mV against 24 mV). Its whole `signoff` run was started at the end of the last session; of the checks that had reported, equiv, slack, crossings, structure, bench, coverage and macros pass, and electrical (2 slew pins, 1 capacitance pin), antenna (1 net) and grid (406 supply pins of script-created cells left unconnected) miss, listed on the pending list with drc, rtl, lvs, levels and flat timing, which had not reported ([top_outline_8](runs/top_outline_8.rst)).
+Both levels are signed off. The partition `abe_part` ends its whole `signoff` run on the layout of its second ECO with **SIGNOFF PASS abe_part** (29 passed), setup +0.029 ns and hold +0.061 ns ([part_eco_5](runs/part_eco_5.rst)). The top level `mccall_abe`, built on that partition's views, ends its whole run on the layout of its own second ECO with **SIGNOFF PASS mccall_abe** (30 passed), setup +0.186 ns and hold +0.066 ns over every mode and corner, drc and lvs clean ([top_eco2_9](runs/top_eco2_9.rst), `runs/signoff_mccall_abe_9.txt`). The project's own checks pass on the final netlists and databases except the partition's utilization (57.6% against 53 +- 2%), and four targets of the plan stay open on the pending list (see Open items).
 
 The RTL is frozen. Its last change splits each lane's product into two half products (design review D6), because the full 12 x 12 product missed the clock by 1.2 ns at the partition's global route. One later change touches only the scan wiring: the top ties the partitions' scan inputs low, and the scan flow gates each chain join into a partition with `scan_en`, because the equivalence of the final netlist with the RTL failed on those 16 inputs.
 
@@ -14,22 +14,23 @@ The RTL is frozen. Its last change splits each lane's product into two half prod
 |---|---|---|---|
 | Window throughput (`pair_cycles`) | at most 136 cycles | 136 | bench `workload` |
 | Snapshot (`snapshot_cycles`) | at most 4,400 cycles | 4,389 | bench `workload` |
-| Input latency, port to snapshot write | at most 5 cycles | 4 on the final netlists of the top's first route (`make check-sim`, which also passed the scan shift of every chain and the reset check) | bench; `checks/input_latency.sh` |
-| Partition outline | 53 +- 2% utilization | 1,279.68 x 918.54 um: 50.1% placed, 56.8% at global route, 57.0% routed (408,657 um² of cells); listed | [part_groute_4](runs/part_groute_4.rst), [part_route_1](runs/part_route_1.rst) |
+| Input latency, port to snapshot write | at most 5 cycles | 4 on the final netlists (`make check-sim`, which also passed the scan shift of every chain and the reset check) | bench; `checks/input_latency.sh`, [top_eco2_9](runs/top_eco2_9.rst) |
+| Partition outline | 53 +- 2% utilization | 1,279.68 x 918.54 um: 50.1% placed, 56.8% at global route, 57.6% on the final layout (412,331 um² of cells, spares included); listed | [part_groute_4](runs/part_groute_4.rst), `make check-phys` |
 | Partition global route | no overflow | 0 in the first route, 3 at the upper channel's mouth after repair, 0 in the route stage's own route | [part_groute_4](runs/part_groute_4.rst) |
 | Partition detailed route | no DRC, no antenna violation | 0 violations, 0 antenna violations after the ECO; sign-off drc and antenna pass | [part_route_1](runs/part_route_1.rst) |
 | Partition setup, extracted, slow corner (1.12 times capacitance) | met | +0.029 ns after the second ECO, the same in the flow and in sign-off (-1.279 ns before any ECO, -0.722 ns after the first, -0.250 ns with useful skew) | [part_eco_5](runs/part_eco_5.rst), [part_eco_4](runs/part_eco_4.rst) |
 | Partition hold, extracted | met | +0.061 ns | [part_eco_5](runs/part_eco_5.rst) |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS abe_part**, 29 passed | [part_eco_5](runs/part_eco_5.rst), `runs/signoff_abe_part_8.txt` |
-| Decap share | at least half of the empty rows | 81.5% | [part_route_1](runs/part_route_1.rst) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS mccall_abe**, 30 passed | [top_eco2_9](runs/top_eco2_9.rst), `runs/signoff_mccall_abe_9.txt` |
+| Decap share | at least half of the empty rows | 81.5% in the partition, 93.8% in the top | [part_route_1](runs/part_route_1.rst), [top_eco2_9](runs/top_eco2_9.rst) |
 | Lanes out of the SRAM channels | none inside | 30 of 514 lane registers inside; listed | CI floorplan check |
-| Top setup at placement | WNS no worse than -0.36 ns | -0.34 ns (TNS -0.39 ns) | [top_outline_7](runs/top_outline_7.rst) |
-| Top global route | no overflow | 0 markers in the whole die; WNS +0.01 ns and hold -0.00 ns after repair | [top_outline_7](runs/top_outline_7.rst) |
-| Top detailed route | no DRC, no antenna violation | 0 routing violations after the route stage and after the ECO; 3 antenna nets after five repair rounds (sign-off antenna), listed; sign-off drc: see the run record | [top_outline_7](runs/top_outline_7.rst) |
-| Top setup and hold, sign-off | met | setup +0.018 ns (func, slow), hold +0.016 ns (shift, fast), with the partition's timing views | [top_outline_7](runs/top_outline_7.rst) |
-| Static IR, whole array flat | 2% per rail at 1.25 times peak | VDD 22.54 mV (1.88%), VSS 22.64 mV on the rebuilt top | `make phys-ir-flat`, [top_outline_8](runs/top_outline_8.rst) |
+| Top setup at placement | WNS no worse than -0.36 ns | +0.11 ns (TNS 0) | [top_outline_8](runs/top_outline_8.rst) |
+| Top global route | no overflow | 0 markers in the whole die; WNS -0.02 ns and hold +0.04 ns after repair | [top_outline_8](runs/top_outline_8.rst) |
+| Top detailed route | no DRC, no antenna violation | 0 routing violations and 0 antenna nets after the second ECO; sign-off drc, antenna and routing pass | [top_eco2_9](runs/top_eco2_9.rst) |
+| Top setup and hold, sign-off | met | setup +0.186 ns, hold +0.066 ns, with the partition's timing views; flat timing over both levels: setup +0.029 ns (`func`, slow), hold +0.033 ns (`shift`, fast) | [top_eco2_9](runs/top_eco2_9.rst), `make check-phys` |
+| Static IR, whole array flat | 2% per rail at 1.25 times peak | VDD 22.54 mV (1.88%), VSS 22.64 mV (1.89%) | `make phys-ir-flat`, [top_eco2_9](runs/top_eco2_9.rst) |
 | Channels between partitions | at most 80 um | 79.80 and 79.68 um | [top_groute_1](runs/top_groute_1.rst) |
-| Channel use | at most 70% of raw tracks | 74.6% and 73.9%; listed | [top_outline_7](runs/top_outline_7.rst) |
+| Channel use | at most 70% of raw tracks | 74.6% and 73.9% at the worst cuts, no overflow; listed | [top_outline_8](runs/top_outline_8.rst) |
 | Bench mutants, top draw | 85% | 26 of 30 (86.7%), control 80% | CI `ci_function` |
 | Bench mutants, partition draw | 85% | 27 of 30 (90%), control 20 of 20, with a stuck SRAM read bit in the `mbist` run | [bench_mutants_2](runs/bench_mutants_2.rst) |
 | Coverage | 90% of lines and branches | passes in the partition's `signoff` run and in CI | CI `ci_function` |
@@ -53,7 +54,20 @@ A third whole run, on the same layout rebuilt from a clean checkout, gave the sa
 
 ### Sizes for the die area
 
-The routed partition holds 408,657 um² of standard cells. At 53% of the core outside its SRAMs and their 10 um halos, that needs about 771,000 um², an outline of about 1,310 x 940 um (1.23 mm²) at the same aspect. With the top's 980 um strip, 80 um channels and margins, the top outline is then about 3,720 x 2,020 um. The top's own cells take 477,283 um² routed (the first whole `signoff` run of the top, partitions not counted), in a strip that the SRAM length sets, so the top's outline follows from the partition's and stays about 3,720 x 2,020 um (7.5 mm²).
+The partition's final layout holds 412,331 um² of standard cells, spares included (`make check-phys`, utilization). At 53% of the core outside its SRAMs and their 10 um halos, that needs about 778,000 um² there, an outline of about 1,313 x 943 um (1.24 mm²) at the present aspect. With the top's 980 um strip, 80 um channels and margins, the top outline is then about 3,730 x 2,030 um (7.57 mm²). The top's own cells take 486,787 um² on its final layout (partitions not counted), in a strip whose length the SRAMs set, so the top's outline follows from the partition's.
+
+## Open items
+
+These stand in `signoff/pending` with their figures and causes. None is a `signoff` check; each is a target of the plan that the project's own checks judge.
+
+| Item | Figure | Why it stays open |
+|---|---|---|
+| Partition utilization | 57.6% on the final layout against 53 +- 2% | the outline was sized on the placed utilization (50.1%); meeting it needs the outline of the sizes above and a rebuild of both levels |
+| Lane registers in the SRAM channels | 30 of 514 inside | soft and partial blockages keep most lanes out; the rest sit near the channel mouths |
+| Partition global route | 3 overflows at the upper channel's mouth after repair | the route stage's own route has none and the detailed route has no violation |
+| Top channel use | 74.6% and 73.9% against 70% | no overflow; the plan's fallback, a Metal5 corridor along each partition's pin edge, is not built |
+
+One weakness of the flow is known: the top's grid stage draws the VDD bridges of the strip straps over the lower SRAM's first VSS strap, a short that the top's second ECO cuts back (design review D7). The grid stage is to end those bridges at the core's edge when the top is next rebuilt from its grid.
 
 ## Layout of the repository
 
