@@ -33,5 +33,11 @@ Each of the project's own checks was run once on a deliberately bad input and se
    * - ``tests/neq/run_neq.py``
      - the solver before the change to rounding, against the current model
      - mismatches, exit 1
+   * - ``flow/mccall_abe/supplies.tcl`` (``connect_supplies``)
+     - ``8_eco2.odb`` with the global connection rules removed and ``broadcast_fork_0``'s VDD pin cut
+     - ``supplies: 1 supply pins on no net``, error
+   * - ``flow/mccall_abe/eco2.tcl`` (``trim_margin_bridges``)
+     - ``7_eco.odb`` with a VSS Metal5 box drawn across a VDD strap at (25, 800) um inside the core
+     - the 14 margin bridges cut back, then ``VSS Metal5 at (25.00, 800.00) crosses VDD and is no margin bridge``, error
 
 The checks of ``checks/`` and ``checks/phys/`` were seen failing on the bad inputs that the Project checks document lists for each.
