@@ -55,3 +55,5 @@ Flow figures (``build/mccall_abe/eco2.log`` and ``final.log``, 8 threads):
 The project's own checks on the final netlists and databases (``make check-sim``, ``make check-phys``): scan shift passes through the partition's four chains and the top's five (3,246, 3,246, 3,246, 3,236 and 338 flops, 0 bits wrong); the reset check and the input latency (4 cycles, limit 5) pass; flat timing passes in every mode at both corners (setup +0.029 ns in ``func`` at the slow corner, hold +0.033 ns in ``shift`` at the fast corner); floorplan, spares (1.97% at the top), decap (93.8%) and IR pass (top and partition added: VDD 17.47 mV, VSS 9.32 mV; flat: VDD 22.54 mV, VSS 22.64 mV, limit 24 mV). Utilization misses on the partition (57.6% against 53 +- 2%), as listed before.
 
 The whole ``signoff`` run on this layout (``signoff run signoff/mccall_abe.toml -j 12 --record``, 36 minutes, excerpt in ``runs/signoff_mccall_abe_9.txt``) ends with **SIGNOFF PASS mccall_abe**, 30 checks passed: setup +0.186 ns and hold +0.066 ns over every mode and corner with the partition's timing views, electrical, antenna, grid, routing, drc (3 of 3, 34 minutes) and lvs (11 of 11, the partition and the SRAMs as black boxes) among them; power 65.10 mW at the top with each partition at its own run's 12.94 mW. Its figures are in ``runs/signoff.csv``. An earlier whole run on the first version of this stage had failed on the Metal5 short (lvs, routing) and the 1 ps removal miss, and, with a partial run on the first ECO's layout, showed that the pending rows of electrical, antenna, grid, drc, levels, rtl and lvs no longer had a miss under them; those rows were removed, and the flat timing row once ``make check-phys`` passed.
+
+Both levels were then run with the release bars on the same layouts (``signoff run ... --release``, 6 cores each, side by side): **SIGNOFF PASS abe_part** (29 passed) and **SIGNOFF PASS mccall_abe** (31 passed, record included, which compares the run's figures with ``runs/signoff.csv``). Excerpts: ``runs/release_abe_part_9.txt`` and ``runs/release_mccall_abe_9.txt``.

@@ -4,7 +4,7 @@ mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac
 
 ![Routed partition abe_part: the four snapshot SRAMs in the east, the lanes and control logic in the west, ports on the west edge](runs/pictures/abe_part_final.png)
 
-Both levels are signed off. The partition `abe_part` ends its whole `signoff` run on the layout of its second ECO with **SIGNOFF PASS abe_part** (29 passed), setup +0.029 ns and hold +0.061 ns ([part_eco_5](runs/part_eco_5.rst)). The top level `mccall_abe`, built on that partition's views, ends its whole run on the layout of its own second ECO with **SIGNOFF PASS mccall_abe** (30 passed), setup +0.186 ns and hold +0.066 ns over every mode and corner, drc and lvs clean ([top_eco2_9](runs/top_eco2_9.rst), `runs/signoff_mccall_abe_9.txt`). The project's own checks pass on the final netlists and databases except the partition's utilization (57.6% against 53 +- 2%), and four targets of the plan stay open on the pending list (see Open items).
+Both levels are signed off. The partition `abe_part` ends its whole `signoff` run on the layout of its second ECO with **SIGNOFF PASS abe_part** (29 passed), setup +0.029 ns and hold +0.061 ns ([part_eco_5](runs/part_eco_5.rst)). The top level `mccall_abe`, built on that partition's views, ends its whole run on the layout of its own second ECO with **SIGNOFF PASS mccall_abe** (30 passed), setup +0.186 ns and hold +0.066 ns over every mode and corner, drc and lvs clean ([top_eco2_9](runs/top_eco2_9.rst), `runs/signoff_mccall_abe_9.txt`). Runs with the release bars on the same layouts pass too: abe_part 29 checks, mccall_abe 31 (`runs/release_abe_part_9.txt`, `runs/release_mccall_abe_9.txt`). The project's own checks pass on the final netlists and databases except the partition's utilization (57.6% against 53 +- 2%), and four targets of the plan stay open on the pending list (see Open items).
 
 The RTL is frozen. Its last change splits each lane's product into two half products (design review D6), because the full 12 x 12 product missed the clock by 1.2 ns at the partition's global route. One later change touches only the scan wiring: the top ties the partitions' scan inputs low, and the scan flow gates each chain join into a partition with `scan_en`, because the equivalence of the final netlist with the RTL failed on those 16 inputs.
 
