@@ -12,10 +12,10 @@ PART_RTL := $(addprefix rtl/,abe_pkg.sv abe_part.sv reset_sync.sv pair_scheduler
   sram_256x64.sv mbist_march.sv read_path.sv lane_array.sv correlation_lane.sv energy_accumulator.sv \
   peak_pick.sv sequential_divider.sv split_multiplier.sv result_port.sv)
 
-.PHONY: all model cases bench unit ci ci-function ci-flow part top early signoff checks clean FORCE
+.PHONY: all model cases bench unit ci ci-function ci-flow part top handoff early signoff checks clean FORCE
 .DELETE_ON_ERROR:
 
-all: part top
+all: part top handoff
 
 # Reference model and tests
 model:
@@ -192,6 +192,33 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/mccall_abe/image.tcl flow/mccall_abe
 top: $(TOP)/final.gds $(TOP)/3_place.png
 	FLOORPLAN_DB=$(TOP)/5_groute.odb $(OPENROAD) flow/mccall_abe/check_floorplan.tcl
 
+# Hand-off views of both levels, one corner a session
+# The timing views leave the ports' driving cells out. Sign-off times the top with the
+# partition's hand-off views, and chip integration takes the top's.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := fast typ slow
+$(HANDOFF)/abe_part/abe_part_slow.lib: $(PART)/final.gds flow/common/handoff.tcl constraints/abe_part/func.sdc
+	@echo "make: abe_part hand-off views"
+	mkdir -p $(HANDOFF)/abe_part
+	for corner in $(HANDOFF_CORNERS); do HANDOFF_LEVEL=abe_part HANDOFF_CORNER=$$corner $(OPENROAD) flow/common/handoff.tcl > $(HANDOFF)/abe_part/$$corner.log 2>&1; done
+	cp $(PART)/final.gds $(HANDOFF)/abe_part/abe_part.gds
+	cp $(PART)/final.v $(HANDOFF)/abe_part/abe_part.v
+	cp $(PART)/final_slow.spef $(HANDOFF)/abe_part/abe_part_slow.spef
+	cp $(PART)/final_fast.spef $(HANDOFF)/abe_part/abe_part_fast.spef
+	cp constraints/abe_part/func.sdc constraints/abe_part/shift.sdc constraints/abe_part/mbist.sdc $(HANDOFF)/abe_part/
+
+$(HANDOFF)/mccall_abe/mccall_abe_slow.lib: $(TOP)/final.gds $(HANDOFF)/abe_part/abe_part_slow.lib flow/common/handoff.tcl constraints/mccall_abe/func.sdc
+	@echo "make: mccall_abe hand-off views"
+	mkdir -p $(HANDOFF)/mccall_abe
+	for corner in $(HANDOFF_CORNERS); do HANDOFF_LEVEL=mccall_abe HANDOFF_CORNER=$$corner $(OPENROAD) flow/common/handoff.tcl > $(HANDOFF)/mccall_abe/$$corner.log 2>&1; done
+	cp $(TOP)/final.gds $(HANDOFF)/mccall_abe/mccall_abe.gds
+	cp $(TOP)/final.v $(HANDOFF)/mccall_abe/mccall_abe.v
+	cp $(TOP)/final_slow.spef $(HANDOFF)/mccall_abe/mccall_abe_slow.spef
+	cp $(TOP)/final_fast.spef $(HANDOFF)/mccall_abe/mccall_abe_fast.spef
+	cp constraints/mccall_abe/func.sdc constraints/mccall_abe/shift.sdc constraints/mccall_abe/mbist.sdc $(HANDOFF)/mccall_abe/
+
+handoff: $(HANDOFF)/abe_part/abe_part_slow.lib $(HANDOFF)/mccall_abe/mccall_abe_slow.lib
+
 # Early sign-off of constraints on each level
 early: $(PART)/6_place.odb $(TOP)/1_synth.odb
 	signoff run signoff/abe_part.toml --early $(PART)/6_place.odb -j $(THREADS) --out build/signoff/abe_part.early
@@ -201,7 +228,7 @@ early: $(PART)/6_place.odb $(TOP)/1_synth.odb
 # Every step runs even when an earlier one fails, and the target fails at the end.
 include checks/sim.mk checks/phys/phys.mk
 SIGNOFF_ARGS ?=
-signoff: part top
+signoff: part top handoff
 	status=0; \
 	signoff run signoff/abe_part.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/abe_part > build/signoff_abe_part.log 2>&1 || status=1; \
 	tail -3 build/signoff_abe_part.log; \

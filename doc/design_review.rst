@@ -137,3 +137,8 @@ The plan was reviewed against the requirements before any design work, by review
      - critical
      - The second ECO cuts each bridge back to 5 um inside the core, below the SRAM's straps, with a 4 um TopVia1 array to the TopMetal1 join. The grid stage itself still draws the long bridge and is to end it at the core's edge at the next rebuild.
      - Top sign-off lvs and routing (short on Metal5 before, none after)
+   * - D8
+     - The partition's timing views were written from its functional constraints, whose ``set_driving_cell`` on every input ``write_timing_model`` counts into each arc from that port, and ``set_drive 0`` does not take it away. The clock arcs came out 71 to 82 ps late at the fast corner and 250 to 293 ps at the slow one, so the top saw the partition's outputs too late and read hold on paths out of the partition too good.
+     - major
+     - The hand-off views, which sign-off and chip integration read, are written from the constraints without the driving cells. The views that the top's stages read from the clock tree on still count them, since the signed-off layout was built with them, and are to be replaced at the top's next rebuild from its clock tree.
+     - Top sign-off with the hand-off views (hold +0.060 ns against +0.066 ns with the old views), and flat timing over both levels (``make check-phys``)

@@ -6,7 +6,7 @@ Integration notes
 Hand-off views
 --------------
 
-The hand-off holds the views below for both levels. They are written from the routed databases, which the flow does not reach yet, so none of them is delivered so far.
+``make handoff`` writes the views below for both levels from their final databases, into ``build/handoff/mccall_abe`` and ``build/handoff/abe_part``.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ The hand-off holds the views below for both levels. They are written from the ro
      - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
      - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
 
-Each timing view is written in a session with only its own corner loaded, so that the fast view carries the fast clock-to-output delays.
+Each timing view is written in a session with only its own corner loaded, so that the fast view carries the fast clock-to-output delays. The views time the ``func`` mode. They are written from the functional constraints without the ports' driving cells, because the timing model would count a driving cell into every arc from its port, although your own clock tree and buffers drive those ports. The constraints take their port budgets from ``at_mean_arrival``, which the ``sdc.tcl`` of ``signoff`` provides, so that file must be readable where you load them.
 
 Pins
 ----
@@ -59,7 +59,7 @@ APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwda
 Supply
 ------
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Connect each rail from TopMetal2 to the block's TopMetal1 straps at three taps on the north edge and three on the south. The block's static IR drop is 1.0% of the supply at peak power on its own grid, and each partition adds at most 0.6% in its own grid, which keeps the total within 2% at 1.25 times peak power.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Connect each rail from TopMetal2 to the block's TopMetal1 straps at three taps on the north edge and three on the south. With the whole array analysed flat from these six taps per rail at 1.25 times peak power, the static IR drop is 22.54 mV on ``VDD`` (1.88%) and 22.64 mV on ``VSS`` (1.89%), within 2% of the supply (run record "Top second ECO: the whole run's last misses mended on kept routes").
 
 The die is 3,659.52 x 1,980.72 um. Each tap is a 20 um wide TopMetal1 pin across the rail's bar in the margin, with its centre at:
 
@@ -81,8 +81,6 @@ The die is 3,659.52 x 1,980.72 um. Each tap is a 20 um wide TopMetal1 pin across
    * - ``VSS``
      - south
      - (490.08, 19.84), (1,620.00, 19.84), (2,979.52, 19.84)
-
-The IR figures above were measured on the earlier outline, 7.56 um lower, whose grid differs only in the margins' bridges; they have not been measured on this one yet.
 
 Clocks and budgets
 ------------------

@@ -39,5 +39,8 @@ Each of the project's own checks was run once on a deliberately bad input and se
    * - ``flow/mccall_abe/eco2.tcl`` (``trim_margin_bridges``)
      - ``7_eco.odb`` with a VSS Metal5 box drawn across a VDD strap at (25, 800) um inside the core
      - the 14 margin bridges cut back, then ``VSS Metal5 at (25.00, 800.00) crosses VDD and is no margin bridge``, error
+   * - ``flow/common/handoff.tcl``, driving cells
+     - the partition's functional constraints without their ``set_driving_cell``
+     - ``handoff: expected one set_driving_cell in the abe_part constraints, found 0``, exit 1
 
 The checks of ``checks/`` and ``checks/phys/`` were seen failing on the bad inputs that the Project checks document lists for each.

@@ -240,3 +240,12 @@ Every run that decided something, with the stage it reached. Timing is at the sl
      - 0 in the whole die
      - 0 routing violations, 0 antenna nets
      - die 3,659.52 x 1,980.72 um
+   * - :doc:`top_handoff_10`
+     - ``mccall_abe``
+     - whole sign-off of the same layout with the partition's hand-off views
+     - +0.22 final
+     - 0.00
+     - +0.06 final
+     - 0 in the whole die
+     - 0 routing violations, 0 antenna nets
+     - die 3,659.52 x 1,980.72 um

@@ -20,11 +20,11 @@ mccall_abe,core_area_um2,6.96877e+06
 mccall_abe,die_area_um2,7.24848e+06
 mccall_abe,excepted_endpoints,1230
 mccall_abe,exceptions,25
-mccall_abe,hold_slack_ns,0.065838
+mccall_abe,hold_slack_ns,0.060231
 mccall_abe,max_delays_ns,47.272
 mccall_abe,period_ns,7.272
 mccall_abe,power_mw,65.1025
-mccall_abe,setup_slack_ns,0.186329
+mccall_abe,setup_slack_ns,0.22307
 mccall_abe,synth_cells,16157
 mccall_abe,timed_endpoints,30278
 mccall_abe,wire_length_um,2.37405e+06

@@ -15,9 +15,9 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_b
 
 [[macro]]
 name = "abe_part"
-lef = "build/mccall_abe/abe_part/abe_part.lef"
+lef = "build/handoff/abe_part/abe_part.lef"
 gds = "build/abe_part/final.gds"
-lib = { slow = "build/mccall_abe/abe_part/abe_part_slow.lib", typical = "build/mccall_abe/abe_part/abe_part_typ.lib", fast = "build/mccall_abe/abe_part/abe_part_fast.lib" }
+lib = { slow = "build/handoff/abe_part/abe_part_slow.lib", typical = "build/handoff/abe_part/abe_part_typ.lib", fast = "build/handoff/abe_part/abe_part_fast.lib" }
 
 # Modes
 [[mode]]

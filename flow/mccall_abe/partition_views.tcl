@@ -30,9 +30,11 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# Take the ports' drivers out of the view
-# write_timing_model counts the driving cell into every arc, and the top times its own drivers.
-set_drive 0 [all_inputs]
+# Keep the ports' driving cells
+# These views serve only the top's own stages, which built the signed-off layout with them.
+# write_timing_model counts the clock port's driving cell into each clock arc, which makes
+# them 71 to 82 ps late at the fast corner and 250 to 293 ps at the slow one. The hand-off
+# views leave the driving cells out.
 
 # Write the views
 file mkdir $view_dir
