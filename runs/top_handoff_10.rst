@@ -57,4 +57,6 @@ Results
      - +0.066 ns
      - +0.060 ns
 
+The run with the release bars (``signoff run signoff/mccall_abe.toml --release -j 10``, ``runs/release_mccall_abe_10.txt``) also ends with SIGNOFF PASS, 31 passed, the record of the figures above included.
+
 The ``signoff`` run with only the timing groups, on copies of the new views before the configuration was changed, had given the same slack. Flat timing over both levels (``make phys-flat-timing``), which reads no view, was run again and gave the figures of :doc:`top_eco2_9`: setup +0.029 ns in ``func`` at the slow corner, hold +0.033 ns in ``shift`` at the fast corner. The hand-off views were not compared with flat timing arc by arc, and the top's own views have not been read by any level above.

@@ -4,7 +4,7 @@ mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac
 
 ![Routed partition abe_part: the four snapshot SRAMs in the east, the lanes and control logic in the west, ports on the west edge](runs/pictures/abe_part_final.png)
 
-Both levels are signed off. The partition `abe_part` ends its whole `signoff` run on the layout of its second ECO with **SIGNOFF PASS abe_part** (29 passed), setup +0.029 ns and hold +0.061 ns ([part_eco_5](runs/part_eco_5.rst)). The top level `mccall_abe`, built on that partition's views, ends its whole run on the layout of its own second ECO with **SIGNOFF PASS mccall_abe** (30 passed), setup +0.186 ns and hold +0.066 ns over every mode and corner, drc and lvs clean ([top_eco2_9](runs/top_eco2_9.rst), `runs/signoff_mccall_abe_9.txt`). Runs with the release bars on the same layouts pass too: abe_part 29 checks, mccall_abe 31 (`runs/release_abe_part_9.txt`, `runs/release_mccall_abe_9.txt`). The project's own checks pass on the final netlists and databases except the partition's utilization (57.6% against 53 +- 2%), and four targets of the plan stay open on the pending list (see Open items).
+Both levels are signed off. The partition `abe_part` ends its whole `signoff` run on the layout of its second ECO with **SIGNOFF PASS abe_part** (29 passed), setup +0.029 ns and hold +0.061 ns ([part_eco_5](runs/part_eco_5.rst)). The top level `mccall_abe` ends its whole run on the layout of its own second ECO, timed with the partition's hand-off views, with **SIGNOFF PASS mccall_abe** (30 passed), setup +0.223 ns and hold +0.060 ns over every mode and corner, drc and lvs clean ([top_handoff_10](runs/top_handoff_10.rst), `runs/signoff_mccall_abe_10.txt`; the layout is that of [top_eco2_9](runs/top_eco2_9.rst)). Runs with the release bars pass too: abe_part 29 checks, mccall_abe 31 (`runs/release_abe_part_9.txt`, `runs/release_mccall_abe_10.txt`). The project's own checks pass on the final netlists and databases except the partition's utilization (57.6% against 53 +- 2%), and four targets of the plan stay open on the pending list (see Open items).
 
 The RTL is frozen. Its last change splits each lane's product into two half products (design review D6), because the full 12 x 12 product missed the clock by 1.2 ns at the partition's global route. One later change touches only the scan wiring: the top ties the partitions' scan inputs low, and the scan flow gates each chain join into a partition with `scan_en`, because the equivalence of the final netlist with the RTL failed on those 16 inputs.
 
@@ -21,13 +21,13 @@ The RTL is frozen. Its last change splits each lane's product into two half prod
 | Partition setup, extracted, slow corner (1.12 times capacitance) | met | +0.029 ns after the second ECO, the same in the flow and in sign-off (-1.279 ns before any ECO, -0.722 ns after the first, -0.250 ns with useful skew) | [part_eco_5](runs/part_eco_5.rst), [part_eco_4](runs/part_eco_4.rst) |
 | Partition hold, extracted | met | +0.061 ns | [part_eco_5](runs/part_eco_5.rst) |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS abe_part**, 29 passed | [part_eco_5](runs/part_eco_5.rst), `runs/signoff_abe_part_8.txt` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS mccall_abe**, 30 passed | [top_eco2_9](runs/top_eco2_9.rst), `runs/signoff_mccall_abe_9.txt` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS mccall_abe**, 30 passed, with the partition's hand-off views | [top_handoff_10](runs/top_handoff_10.rst), `runs/signoff_mccall_abe_10.txt` |
 | Decap share | at least half of the empty rows | 81.5% in the partition, 93.8% in the top | [part_route_1](runs/part_route_1.rst), [top_eco2_9](runs/top_eco2_9.rst) |
 | Lanes out of the SRAM channels | none inside | 30 of 514 lane registers inside; listed | CI floorplan check |
 | Top setup at placement | WNS no worse than -0.36 ns | +0.11 ns (TNS 0) | [top_outline_8](runs/top_outline_8.rst) |
 | Top global route | no overflow | 0 markers in the whole die; WNS -0.02 ns and hold +0.04 ns after repair | [top_outline_8](runs/top_outline_8.rst) |
 | Top detailed route | no DRC, no antenna violation | 0 routing violations and 0 antenna nets after the second ECO; sign-off drc, antenna and routing pass | [top_eco2_9](runs/top_eco2_9.rst) |
-| Top setup and hold, sign-off | met | setup +0.186 ns, hold +0.066 ns, with the partition's timing views; flat timing over both levels: setup +0.029 ns (`func`, slow), hold +0.033 ns (`shift`, fast) | [top_eco2_9](runs/top_eco2_9.rst), `make check-phys` |
+| Top setup and hold, sign-off | met | setup +0.223 ns, hold +0.060 ns, with the partition's hand-off views (+0.186 and +0.066 ns with the views that counted the clock port's driver); flat timing over both levels: setup +0.029 ns (`func`, slow), hold +0.033 ns (`shift`, fast) | [top_handoff_10](runs/top_handoff_10.rst), `make phys-flat-timing` |
 | Static IR, whole array flat | 2% per rail at 1.25 times peak | VDD 22.54 mV (1.88%), VSS 22.64 mV (1.89%) | `make phys-ir-flat`, [top_eco2_9](runs/top_eco2_9.rst) |
 | Channels between partitions | at most 80 um | 79.80 and 79.68 um | [top_groute_1](runs/top_groute_1.rst) |
 | Channel use | at most 70% of raw tracks | 74.6% and 73.9% at the worst cuts, no overflow; listed | [top_outline_8](runs/top_outline_8.rst) |
@@ -67,7 +67,7 @@ These stand in `signoff/pending` with their figures and causes. None is a `signo
 | Partition global route | 3 overflows at the upper channel's mouth after repair | the route stage's own route has none and the detailed route has no violation |
 | Top channel use | 74.6% and 73.9% against 70% | no overflow; the plan's fallback, a Metal5 corridor along each partition's pin edge, is not built |
 
-One weakness of the flow is known: the top's grid stage draws the VDD bridges of the strip straps over the lower SRAM's first VSS strap, a short that the top's second ECO cuts back (design review D7). The grid stage is to end those bridges at the core's edge when the top is next rebuilt from its grid.
+Two weaknesses of the flow are known. The top's grid stage draws the VDD bridges of the strip straps over the lower SRAM's first VSS strap, a short that the top's second ECO cuts back (design review D7). The grid stage is to end those bridges at the core's edge when the top is next rebuilt from its grid. The top's stages from the clock tree on read partition views that count the clock port's driving cell, so they see the partition's clock 71 to 82 ps late at the fast corner and 250 to 293 ps at the slow one (design review D8). Sign-off and the hand-off use views without it; the stages are to read those when the top is next rebuilt from its clock tree.
 
 ## Layout of the repository
 
@@ -94,8 +94,9 @@ You need the installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yo
 | `make unit` | Unit tests of the partition, the normal-equation unit, the register file, the BIST and the top's core |
 | `make part` | Partition from synthesis through scan, clock tree, routing, fill and GDS, with its floorplan check |
 | `make top` | Partition views (one corner a session), top synthesis and the same stages to GDS, with its floorplan check |
+| `make handoff` | Hand-off views of both levels in `build/handoff`: GDS, netlist, LEF abstract, Liberty at the slow, typical and fast corners (one corner a session, without the ports' driving cells), SPEF and constraints |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole `signoff` run of each, then `make checks` |
+| `make signoff` | Both levels from a clean checkout to GDS and their hand-off views, the whole `signoff` run of each, then `make checks` |
 | `make checks` | The project's own checks: scan shift through every chain, four-state reset, input latency, flat timing, utilization, channels and pin order, spares, decap share and IR at 1.25 times peak power (see the Project checks document) |
 
 `build/` holds every result and is not committed. Each stage rebuilds only when the contents of its inputs change.
