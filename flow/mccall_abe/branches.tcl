@@ -1,12 +1,25 @@
 # Macro clock branches
 
 # Find the latest clock arrival at a branch's macro pins
-proc branch_latency {group} {
+# A group is a whole branch (sram, part), whose delay goes in front of its root, or one
+# partition (u_part0 to u_part3), whose delay goes in front of its leaf buffer.
+proc branch_leaves {group} {
   set block [ord::get_db_block]
-  set branch_net [[[$block findInst ${group}_clock_root] findITerm X] getNet]
+  if {[string match u_part* $group]} {
+    return [list [[$block findInst ${group}_clock_buffer] findITerm A]]
+  }
+  set leaves {}
+  foreach leaf [[[[$block findInst ${group}_clock_root] findITerm X] getNet] getITerms] {
+    if {![$leaf isOutputSignal]} {
+      lappend leaves $leaf
+    }
+  }
+  return $leaves
+}
+
+proc branch_latency {group} {
   set latency 0.0
-  foreach leaf [$branch_net getITerms] {
-    if {[$leaf isOutputSignal]} continue
+  foreach leaf [branch_leaves $group] {
     foreach sink [[[[$leaf getInst] findITerm X] getNet] getITerms] {
       if {[$sink isOutputSignal]} continue
       set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
@@ -16,14 +29,23 @@ proc branch_latency {group} {
   return $latency
 }
 
+proc branch_delay_pin {group} {
+  set block [ord::get_db_block]
+  if {[string match u_part* $group]} {
+    return [[$block findInst ${group}_clock_buffer] findITerm A]
+  }
+  return [[$block findInst ${group}_clock_root] findITerm A]
+}
+
 # Choose a chain of delay cells for a latency gap
-# The delays are those of each cell in front of a root buffer at the slow corner, about
-# as the Liberty gives them. The last cell goes in only if it brings the gap closer to
+# The delays are those of each cell in front of a root or leaf buffer at the slow corner,
+# about as the Liberty gives them; a buffer serves the gaps of about 0.1 ns between the
+# partitions' leaves. The last cell goes in only if it brings the gap closer to
 # zero. One cell a round, as the loop first had, overshot gaps of 0.4 to 0.6 ns by up to
 # 0.4 ns, and the loop then delayed the registers and the branches in turn, up to 6.4 ns
 # of register latency at the global route.
 proc delay_chain {gap} {
-  set delays {sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.73}
+  set delays {sg13g2_buf_4 0.10 sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.73}
   set chain {}
   while {$gap >= 0.73} {
     lappend chain sg13g2_dlygate4sd3_1
@@ -93,8 +115,7 @@ proc balance_clock_branches {targets tag} {
       foreach {group excess} $early {
         set index 0
         foreach master [delay_chain $excess] {
-          set root [$block findInst ${group}_clock_root]
-          delay_clock_root [$root findITerm A] $master ${group}_clock_delay_${tag}_${round}_$index
+          delay_clock_root [branch_delay_pin $group] $master ${group}_clock_delay_${tag}_${round}_$index
           incr index
           incr added
         }

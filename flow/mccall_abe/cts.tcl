@@ -8,7 +8,7 @@ read_sdc $project_root/constraints/mccall_abe/func.sdc
 source $project_root/flow/common/post_place.tcl
 source $project_root/flow/common/clock_tree.tcl
 free_test_controls
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set block [ord::get_db_block]
@@ -109,7 +109,8 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.2
 global_route -allow_congestion -congestion_iterations 30
 estimate_parasitics -global_routing
 log_time cts "first global route"
-balance_clock_branches [dict create sram 0.8 part $part_latency] cts
+balance_clock_branches [dict create sram 0.8 u_part0 $part_latency u_part1 $part_latency \
+  u_part2 $part_latency u_part3 $part_latency] cts
 log_time cts "branches balanced"
 
 # Repair timing with the built trees

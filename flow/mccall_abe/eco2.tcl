@@ -10,7 +10,7 @@ source $project_root/flow/common/finish.tcl
 source $project_root/flow/common/eco_routes.tcl
 source [file join [file dirname [info script]] supplies.tcl]
 free_test_controls
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set block [ord::get_db_block]
 cd $project_root

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc $project_root/constraints/mccall_abe/func.sdc
 source $project_root/flow/common/post_place.tcl
 free_test_controls
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set block [ord::get_db_block]
 
 # Find the array from the partitions
@@ -63,7 +63,8 @@ set latency_file [open $project_root/build/abe_part/clock_latency.txt]
 set part_latency [string trim [read $latency_file]]
 close $latency_file
 estimate_parasitics -global_routing
-balance_clock_branches [dict create sram 0.8 part $part_latency] groute
+balance_clock_branches [dict create sram 0.8 u_part0 $part_latency u_part1 $part_latency \
+  u_part2 $part_latency u_part3 $part_latency] groute
 
 # Repair with routed parasitics
 # Placement estimates miss the detours along the channels, so weak drivers on

@@ -8,7 +8,7 @@ read_sdc $project_root/constraints/mccall_abe/func.sdc
 source $project_root/flow/common/post_place.tcl
 source $project_root/flow/common/finish.tcl
 free_test_controls
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 # Take the clock tree's non-default rules off

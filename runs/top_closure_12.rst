@@ -1,0 +1,128 @@
+Top closure on the signed-off partition
+=======================================
+
+These runs build the top from its floorplan on the views of the signed-off partition (1,316.64 x 941.22 um, its ``final.gds`` and ``clock_latency.txt`` of 2.220 ns), written one corner a session without the ports' driving cells. The top's synthesis is that of the earlier builds (its inputs unchanged). Timing is at the slow corner with 5% derates and 0.22 ns uncertainty; hold at the fast corner. Threads: 8.
+
+Wire parasitics
+---------------
+
+The run record "Top global route without crossings on the 53% outline" left the partition clock branch moving by up to 0.44 ns from one global route to the next. The cause is the estimate, not the route. The platform's wire values (``setRC.tcl``) give each routing layer its own resistance: 2.54e-3 kohm/um on Metal2, 1.54e-3 on Metal3, 0.63e-3 on Metal4 and 0.68e-3 on Metal5. The extraction rules give the four layers one resistance, 0.44 ohm/um at minimum width, and the router moves the branch's 1.4 mm channel run between Metal3 and Metal5 as other nets change. The estimate then moved the branch by a third of a nanosecond where the extraction sees almost nothing.
+
+A fit on the earlier routed top (the signed-off 3,659.52 x 1,980.72 um layout: its own global route estimated, against the extraction of its detailed route before its ECO, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - ``u_part0/clk``
+     - ``u_part1/clk``
+     - ``u_part2/clk``
+     - ``u_part3/clk``
+     - Registers' mean
+   * - extraction of the detailed route
+     - 2.185
+     - 2.263
+     - 2.564
+     - 2.559
+     - 4.695
+   * - platform values
+     - 2.053
+     - 2.094
+     - 2.235
+     - 2.236
+     - 4.699
+   * - 0.6e-3 kohm/um on all four layers, Metal5 at Metal4's capacitance
+     - 2.146
+     - 2.202
+     - 2.369
+     - 2.369
+     - 4.693
+   * - 0.8e-3 kohm/um, the same
+     - 2.217
+     - 2.287
+     - 2.488
+     - 2.488
+     - 4.725
+   * - 1.0e-3 kohm/um, the same
+     - 2.284
+     - 2.365
+     - 2.606
+     - 2.607
+     - 4.760
+
+Arrivals in ns. With Metal5 at the platform's own capacitance (0.86e-4 pF/um, half of Metal4's) every setting put the east pins 0.2 to 0.5 ns early. The top's stages from the clock tree on now read ``flow/mccall_abe/rc.tcl``: the platform's values, then 0.8e-3 kohm/um on Metal2 to Metal5 and Metal5 at Metal4's capacitance. Three global routes of the same database (the run record's run 9) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Estimate
+     - ``u_part0/clk``
+     - ``u_part2/clk``
+     - Registers' mean
+   * - 1
+     - platform values
+     - 1.576
+     - 1.770
+     - 4.324
+   * - 2
+     - platform values
+     - 1.689
+     - 2.139
+     - 4.348
+   * - 1
+     - ``rc.tcl``
+     - 1.669
+     - 1.955
+     - 4.306
+   * - 2
+     - ``rc.tcl``
+     - 1.681
+     - 1.968
+     - 4.307
+
+The partition pins moved by 0.012 to 0.013 ns between routes with ``rc.tcl`` and by 0.113 to 0.369 ns with the platform's values. A setting of set_layer_rc with a resistance alone sets the layer's capacitance to nothing; those first trials (all pins within 0.03 ns of each other) are not counted.
+
+Each partition its own target
+-----------------------------
+
+The branch to the four partitions has a root by the clock port and a leaf buffer at each partition's clock pin; the east leaves sit 1.4 mm further along the channel. The balance loop brought the latest leaf to its lead and left the west ones 0.2 to 0.3 ns early, which missed hold at the top's result registers. Each partition is now a group of its own: its lead is measured at its clock pin, and a delay goes in front of its leaf buffer. A ``sg13g2_buf_4`` (about 0.1 ns) joins the delay cells, since the smallest of those (0.35 ns) overshoots such gaps.
+
+Run 1
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Other
+   * - views, floorplan to grid
+     - 1 min, 1 min
+     - 
+     - 
+     - 
+     - views written from the signed-off partition, one corner a session
+   * - placement
+     - 3.5 min
+     - 0.00
+     - 0.00
+     - -0.69
+     - 40 ties at partition pins, 185 broadcast forks, 1,063 antenna diodes, 279 SRAM pin registers seated
+   * - clock tree
+     - 5.5 min
+     - -0.04
+     - -0.05
+     - +0.05
+     - five balance rounds: registers at 3.584 ns; leads 2.267, 2.160, 2.119 and 2.118 ns for 2.220 (``u_part0`` to ``u_part3``), SRAM 0.785 ns for 0.800
+   * - global route
+     - 5 min
+     - **+0.03**
+     - **0.00**
+     - **+0.05**
+     - 0 overflow; the balance found every branch within 0.1 ns (leads 2.252, 2.164, 2.124, 2.123 ns; SRAM 0.789 ns) and added nothing; -0.37 ns before repair, 91 buffers in 90 nets; channels 72.4% and 73.3%
+
+The leads at the global route are those of the tree within 0.016 ns. The worst path at the tree was the solver's clock-gate enable (``u_neq.u_solver.pinned[1]`` to its gate, -0.04 ns). The project's floorplan check on ``5_groute.odb`` passes all 21 items.
