@@ -181,3 +181,45 @@ proc eco_clear_decap_at_antennas {report radius_um} {
   puts "eco: $cleared decap cells cleared beside [llength $pins] gates with antenna violations"
   eco_refresh_placer
 }
+
+# Drop the wires of the nets that a detailed route's report names
+# The route stage can end with a short it did not clear in its last rounds, between two
+# nets whose wires the ECO would otherwise keep. Routed again from new guides, they
+# take other tracks. A report that can't be read, or names a net that is not in the
+# design, stops the stage.
+proc eco_drop_violating_wires {report} {
+  set block [ord::get_db_block]
+  if {![file exists $report]} {
+    error "eco: no routing report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    # Split on blanks, not as a Tcl list, which would take the backslashes out of escaped names.
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  set dropped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: routing report names $name, which is not in the design"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "eco: wires of $dropped nets named in [file tail $report] dropped"
+  return $dropped
+}

@@ -49,14 +49,19 @@ proc report_decap_share {} {
 }
 
 # Route in detail and repair antennas
+# The router stops after 30 rounds. The top's route on the signed-off partition was down to
+# one violation (a Metal5 short between two broadcast forks at the horizontal channel's
+# mouth) at its 21st round and kept it through every later round, at up to 7 minutes a
+# round; the partition's routes end within 7. The ECO routes the nets that the report
+# names again, from new guides.
 proc route_detail {level threads} {
   set report build/$level/9_route_drc.rpt
   detailed_route -output_drc $report \
-    -verbose 1 -drc_report_iter_step 10
+    -verbose 1 -drc_report_iter_step 10 -droute_end_iter 30
   set violations [check_antennas -report_file build/$level/9_route_antennas.rpt]
   puts "finish: $violations antenna violations after detailed routing"
   if {$violations > 0 && [repair_antennas sg13g2_antennanp -iterations 1]} {
-    detailed_route -output_drc $report -verbose 1
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
     set violations [check_antennas -report_file build/$level/9_route_antennas.rpt]
     puts "finish: $violations antenna violations after a second repair"
   }

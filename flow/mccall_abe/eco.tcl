@@ -225,17 +225,18 @@ check_placement -verbose
 # are routed again now, from a global route of the whole design.
 eco_put_back_decap $fill
 eco_drop_changed_wires $signatures
+eco_drop_violating_wires $build_dir/9_route_drc.rpt
 global_route -allow_congestion -congestion_iterations 30
 
 # Route and repair the antennas left
-detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter 30
 for {set round 0} {$round < 5} {incr round} {
   set violations [check_antennas -report_file $build_dir/7_eco_antennas.rpt]
   puts "eco: $violations antenna violations, round $round"
   if {$violations == 0} break
   eco_clear_decap_at_antennas $build_dir/7_eco_antennas.rpt 10
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter 30
 }
 
 # Fill the rest of the rows
