@@ -276,3 +276,12 @@ Every run that decided something, with the stage it reached. Timing is at the sl
      - 0 in the whole die, channels 72.6% and 73.3%
      - not run
      - die 3,733.44 x 2,033.64 um
+   * - :doc:`top_closure_12`
+     - ``mccall_abe``
+     - on the signed-off partition, with wire estimates fitted to the extraction: floorplan through detailed route
+     - 0.00 placed, -0.04 tree, +0.03 at global route
+     - 0.00, -0.05, 0.00
+     - +0.05 tree, +0.05 at global route
+     - 0 in the whole die, channels 72.4% and 73.3%
+     - run 1 stopped at one short after 46 rounds; run 2 in the record
+     - die 3,733.44 x 2,033.64 um

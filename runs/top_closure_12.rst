@@ -126,3 +126,10 @@ Run 1
      - 0 overflow; the balance found every branch within 0.1 ns (leads 2.252, 2.164, 2.124, 2.123 ns; SRAM 0.789 ns) and added nothing; -0.37 ns before repair, 91 buffers in 90 nets; channels 72.4% and 73.3%
 
 The leads at the global route are those of the tree within 0.016 ns. The worst path at the tree was the solver's clock-gate enable (``u_neq.u_solver.pinned[1]`` to its gate, -0.04 ns). The project's floorplan check on ``5_groute.odb`` passes all 21 items.
+
+Detailed route, run 1
+---------------------
+
+The route stage (8 threads) repaired the global route's antennas (270 violations down to 0 in eight rounds), placed 91,605 decap cells and started the detailed route at 01:55. The violations fell from 20,504 after the first pass to 1,183 after the 11th round, 92 after the 15th and 1 after the 22nd (at about 03:47). Almost all of them lay in the strip's north-east corner at the horizontal channel's mouth: of the 1,183 in the report after the 10th round, 1,038 were shorts and 145 spacing violations, 1,123 of them within x 800 to 1,000 um and y 0 to 1,000 um of the report's 200 um bins, on the broadcast nets (``bc_data``) and their forks. The last one, from the 22nd round on, is a Metal5 short between ``broadcast_fork_69_out`` and ``broadcast_fork_121_out`` at (977.38, 977.66) um, the corner of ``u_part1``'s outline (980.16, 976.92 um). There ``broadcast_fork_121_out`` comes up on Metal4 in the column between x 972 and 979 um along the partition's west edge and turns east on Metal5 in the channel's first gcell row, where ``broadcast_fork_69_out`` runs east on Metal5 as well. The router kept that short through its 46th round; its rounds took up to 11 minutes each by then, and the run was stopped at 04:32, with no database written.
+
+Detailed routes now stop after 30 rounds, and the top's ECO drops the wires of every net that the route's last report names, so that the global route of the ECO gives them new guides (``eco_drop_violating_wires``; it stops the stage on a missing report or a net that is not in the design, seen on both). The second ECO does the same with the first one's report. Run 2 routes the same global route again, with 14 threads.
