@@ -167,3 +167,8 @@ The plan was reviewed against the requirements before any design work, by review
      - major
      - The bars are 14.12 um (VDD) and 11.12 um (VSS) in 34 um margins, for an estimated 20.60 mV and 19.97 mV.
      - Flat IR check on the placed databases of both rebuilt levels: 16.52 mV (VDD) and 16.07 mV (VSS), against 16.87 mV and 17.02 mV on the earlier outline's placed databases (run record "Top on the 53% partition outline"). The check on the final databases is still to be run.
+   * - D14
+     - The top's stages estimated wires with the platform's values, which give Metal2 and Metal3 2.54e-3 and 1.54e-3 kohm/um and Metal4 and Metal5 about 0.65e-3, while the extraction rules give the four layers one resistance. The partitions' 2.7 mm clock branch moved by up to 0.37 ns from one global route to the next as the router moved its channel run between Metal3 and Metal5, so the branch balance and every repair after it chased a latency that the extraction does not show, and hold at the top's result registers was missed by up to 0.08 ns.
+     - major
+     - From the clock tree on, the top's stages estimate Metal2 to Metal5 with one resistance, 0.8e-3 kohm/um, and Metal5 at Metal4's capacitance, fitted to the extraction of the earlier routed top. Each partition has its own balance target at its clock pin, with its delay in front of its own leaf buffer.
+     - Run record "Top closure on the signed-off partition": the partition pins moved 0.012 to 0.013 ns between two global routes of one database (0.113 to 0.369 ns with the platform's values); the global route meets setup (+0.03 ns) and hold (+0.05 ns), with all four partitions within 0.1 ns of their lead
