@@ -4,7 +4,7 @@ mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac
 
 ![Routed partition abe_part: the four snapshot SRAMs in the east, the lanes and control logic in the west, ports on the west edge](runs/pictures/abe_part_final.png)
 
-The partition `abe_part` is rebuilt at the outline that the plan derives from its routed area, 1,316.64 x 941.22 um, and its whole `signoff` run on that layout ends with **SIGNOFF PASS abe_part** (29 passed, the die-area goal included), setup +0.006 ns and hold +0.050 ns, 51.8% routed utilization ([part_outline_11](runs/part_outline_11.rst), `runs/signoff_abe_part_11.txt`). The top level `mccall_abe` is not yet rebuilt on it. Its last sign-off, **SIGNOFF PASS mccall_abe** (30 passed, setup +0.223 ns, hold +0.060 ns; [top_handoff_10](runs/top_handoff_10.rst), `runs/signoff_mccall_abe_10.txt`), holds the earlier partition of 1,279.68 x 918.54 um (57.6% routed), so the design as a whole is not signed off at its specified outline. The rebuilt top reaches global route (see Open items). The figures in the table below name the run that made them; rows of the top belong to the layout on the earlier outline.
+The partition `abe_part` is rebuilt at the outline that the plan derives from its routed area, 1,316.64 x 941.22 um, and its whole `signoff` run on that layout ends with **SIGNOFF PASS abe_part** (29 passed, the die-area goal included), setup +0.006 ns and hold +0.050 ns, 51.8% routed utilization ([part_outline_11](runs/part_outline_11.rst), `runs/signoff_abe_part_11.txt`). The top level `mccall_abe` is rebuilt on that partition's views: its global route meets setup (+0.03 ns) and hold (+0.05 ns) with no overflow, and its detailed route, ECOs and sign-off on this layout are not finished ([top_closure_12](runs/top_closure_12.rst)). Its last sign-off, **SIGNOFF PASS mccall_abe** (30 passed, setup +0.223 ns, hold +0.060 ns; [top_handoff_10](runs/top_handoff_10.rst), `runs/signoff_mccall_abe_10.txt`), holds the earlier partition of 1,279.68 x 918.54 um (57.6% routed), so **the design as a whole is not signed off at its specified outline**. The figures in the table below name the run that made them; rows of the top's detailed route and sign-off belong to the layout on the earlier outline.
 
 The RTL is frozen. Its last change splits each lane's product into two half products (design review D6), because the full 12 x 12 product missed the clock by 1.2 ns at the partition's global route. One later change touches only the scan wiring: the top ties the partitions' scan inputs low, and the scan flow gates each chain join into a partition with `scan_en`, because the equivalence of the final netlist with the RTL failed on those 16 inputs.
 
@@ -24,13 +24,13 @@ The RTL is frozen. Its last change splits each lane's product into two half prod
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS mccall_abe**, 30 passed, with the partition's hand-off views | [top_handoff_10](runs/top_handoff_10.rst), `runs/signoff_mccall_abe_10.txt` |
 | Decap share | at least half of the empty rows | 84.6% in the partition, 93.8% in the top on the earlier outline | [part_outline_11](runs/part_outline_11.rst), [top_eco2_9](runs/top_eco2_9.rst) |
 | Lanes out of the SRAM channels | none inside | 15 of 514 lane registers inside, all of lane 7's product stage; listed | [part_outline_11](runs/part_outline_11.rst), CI floorplan check |
-| Top setup at placement | WNS no worse than -0.36 ns | +0.11 ns (TNS 0) | [top_outline_8](runs/top_outline_8.rst) |
-| Top global route | no overflow | 0 markers in the whole die; WNS -0.02 ns and hold +0.04 ns after repair | [top_outline_8](runs/top_outline_8.rst) |
+| Top setup at placement | WNS no worse than -0.36 ns | 0.00 ns (TNS 0) on the new outline | [top_closure_12](runs/top_closure_12.rst) |
+| Top global route | no overflow | 0 markers in the whole die on the new outline; WNS +0.03 ns and hold +0.05 ns after repair | [top_closure_12](runs/top_closure_12.rst) |
 | Top detailed route | no DRC, no antenna violation | 0 routing violations and 0 antenna nets after the second ECO; sign-off drc, antenna and routing pass | [top_eco2_9](runs/top_eco2_9.rst) |
 | Top setup and hold, sign-off | met | setup +0.223 ns, hold +0.060 ns, with the partition's hand-off views (+0.186 and +0.066 ns with the views that counted the clock port's driver); flat timing over both levels: setup +0.029 ns (`func`, slow), hold +0.033 ns (`shift`, fast) | [top_handoff_10](runs/top_handoff_10.rst), `make phys-flat-timing` |
 | Static IR, whole array flat | 2% per rail at 1.25 times peak | VDD 22.54 mV (1.88%), VSS 22.64 mV (1.89%) | `make phys-ir-flat`, [top_eco2_9](runs/top_eco2_9.rst) |
 | Channels between partitions | at most 80 um | 79.80 and 79.68 um | [top_groute_1](runs/top_groute_1.rst) |
-| Channel use | at most 70% of raw tracks | 74.6% and 73.9% at the worst cuts, no overflow; listed | [top_outline_8](runs/top_outline_8.rst) |
+| Channel use | at most 70% of raw tracks | 72.4% and 73.3% at the worst cuts on the new outline, no overflow; listed | [top_closure_12](runs/top_closure_12.rst) |
 | Bench mutants, top draw | 85% | 26 of 30 (86.7%), control 80% | CI `ci_function` |
 | Bench mutants, partition draw | 85% | 27 of 30 (90%), control 20 of 20, with a stuck SRAM read bit in the `mbist` run | [bench_mutants_2](runs/bench_mutants_2.rst) |
 | Coverage | 90% of lines and branches | passes in the partition's `signoff` run and in CI | CI `ci_function` |
@@ -63,9 +63,9 @@ These stand in `signoff/pending` with their figures and causes. None is a `signo
 | Item | Figure | Why it stays open |
 |---|---|---|
 | Lane registers in the SRAM channels | 15 of 514 inside, all of lane 7's product stage, 48 to 325 um into the upper channel | setting them back west of the mouth left the lane's logic inside and read -4.48 ns at global route; the partition routes with them without overflow or DRC and meets timing |
-| Top channel use | 72.6% and 73.3% at global route on the new outline against 70% (74.6% and 73.9% on the signed-off layout) | no overflow; the broadcast bus alone takes 212 tracks, and the plan's Metal5 corridor along the partitions' pin edge needs a blockage in the partition's route and a partition rebuild |
+| Top channel use | 72.4% and 73.3% at global route on the new outline against 70% (74.6% and 73.9% on the signed-off layout) | no overflow; the broadcast bus alone takes 212 tracks, and the plan's Metal5 corridor along the partitions' pin edge needs a blockage in the partition's route and a partition rebuild |
 
-The top's flow is being rebuilt for the partition's new outline of 1,316.64 x 941.22 um, on a die of 3,733.44 x 2,033.64 um (run record "Top on the 53% partition outline"). The top's figures in the targets table are those of its layout signed off on the earlier outline. The rebuilt grid stage ends the strip straps' VDD bridges within the core's first row and stops on any VDD shape that overlaps a VSS one, so the second ECO no longer cuts bridges back (design review D7). Every stage of the top reads partition views written without the ports' driving cells, as the hand-off views are (design review D8). On the rebuilt partition the top now reaches global route without overflow, with setup -0.15 ns (scan joins timed in `func`) and hold -0.00 ns after repair, and channels at 72.6% and 73.3% of their raw tracks (run record "Top global route without crossings on the 53% outline"). The partition clock branch still moves by up to 0.44 ns from one global route to the next, so its detailed route, ECOs and sign-off are not run yet.
+The top's flow is rebuilt for the partition's new outline of 1,316.64 x 941.22 um, on a die of 3,733.44 x 2,033.64 um (run record "Top on the 53% partition outline"). The rebuilt grid stage ends the strip straps' VDD bridges within the core's first row and stops on any VDD shape that overlaps a VSS one, so the second ECO no longer cuts bridges back (design review D7). Every stage of the top reads partition views written without the ports' driving cells, as the hand-off views are (design review D8). From the clock tree on, the top's stages estimate Metal2 to Metal5 with one wire resistance fitted to the extraction, because the platform's per-layer values moved the partitions' clock branch by up to 0.37 ns between global routes (design review D14), and each partition has its own balance target. On the signed-off partition the top's global route then meets setup (+0.03 ns) and hold (+0.05 ns) with no overflow and channels at 72.4% and 73.3% (run record "Top closure on the signed-off partition"). Its first detailed route kept one Metal5 short at the channel mouth from its 22nd round to its 46th and was stopped; the route now stops after 30 rounds and the ECO routes the nets that its report names again. The top's ECOs, final stage, hand-off views, flat IR and flat timing on the final databases, and its sign-off on this layout are still to be run, and so is the whole `make signoff` from a clean checkout.
 
 ## Layout of the repository
 
