@@ -130,11 +130,11 @@ The leads at the global route are those of the tree within 0.016 ns. The worst p
 Detailed route, run 1
 ---------------------
 
-The route stage (8 threads) repaired the global route's antennas (270 violations down to 0 in eight rounds), placed 91,605 decap cells and started the detailed route at 01:55. The violations fell from 20,504 after the first pass to 1,183 after the 11th round, 92 after the 15th and 1 after the 22nd (at about 03:47). Almost all of them lay in the strip's north-east corner at the horizontal channel's mouth: of the 1,183 in the report after the 10th round, 1,038 were shorts and 145 spacing violations, 1,123 of them within x 800 to 1,000 um and y 0 to 1,000 um of the report's 200 um bins, on the broadcast nets (``bc_data``) and their forks. The last one, from the 22nd round on, is a Metal5 short between ``broadcast_fork_69_out`` and ``broadcast_fork_121_out`` at (977.38, 977.66) um, the corner of ``u_part1``'s outline (980.16, 976.92 um). There ``broadcast_fork_121_out`` comes up on Metal4 in the column between x 972 and 979 um along the partition's west edge and turns east on Metal5 in the channel's first gcell row, where ``broadcast_fork_69_out`` runs east on Metal5 as well. The router kept that short through its 46th round; its rounds took up to 11 minutes each by then, and the run was stopped at 04:32, with no database written.
+The route stage (8 threads) repaired the global route's antennas (270 violations down to 0 in eight rounds), placed 91,605 decap cells and started the detailed route at 01:55. The violations fell from 20,504 after the first pass to 1,183 after the 11th round, 92 after the 15th and 1 after the 22nd (at about 03:47). Almost all of them lay in the strip's north-east corner at the horizontal channel's mouth: of the 1,183 in the report after the 10th round, 1,038 were shorts and 145 spacing violations, 1,123 of them in one 200 um square, x and y from 800 to 1,000 um, on the broadcast nets (``bc_data``) and their forks. The last one, from the 22nd round on, is a Metal5 short between ``broadcast_fork_69_out`` and ``broadcast_fork_121_out`` at (977.38, 977.66) um, the corner of ``u_part1``'s outline (980.16, 976.92 um). There ``broadcast_fork_121_out`` comes up on Metal4 in the column between x 972 and 979 um along the partition's west edge and turns east on Metal5 in the channel's first gcell row, where ``broadcast_fork_69_out`` runs east on Metal5 as well. The router kept that short through its 46th round; its rounds took up to 11 minutes each by then, and the run was stopped at 04:32, with no database written.
 
 Detailed routes now stop after 30 rounds, and the top's ECO drops the wires of every net that the route's last report names, so that the global route of the ECO gives them new guides (``eco_drop_violating_wires``; it stops the stage on a missing report or a net that is not in the design, seen on both). The second ECO does the same with the first one's report. Run 2 routes the same global route again, with 14 threads.
 
 Route adjustment in the strip, tried at global route
 ----------------------------------------------------
 
-Most of the detailed route's time goes to the strip's north-east corner. A global route of run 1's ``5_groute.odb`` (1 thread, 12 minutes, beside run 2) with the strip given adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5 (``set_global_routing_region_adjustment`` west of the array, 0.2 elsewhere) overflowed 13,867 times, 11,757 markers in the congestion report, all in the strip's south half and along its whole width below y 200 um of the report's bins. Its report also gave Metal3 and Metal5 resources of about 18 million, against the tens of thousands that a layer of this die has, so the region command did not act as read. It was not taken further, and no detailed route was run on it.
+Most of the detailed route's time goes to the strip's north-east corner. A global route of run 1's ``5_groute.odb`` (1 thread, 12 minutes, beside run 2) with the strip given adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5 (``set_global_routing_region_adjustment`` west of the array, 0.2 elsewhere) overflowed 13,867 times, with 11,757 markers in the congestion report spread over the partitions' outlines as well (about 590 in each 200 um square along y 400 to 600 um from x 1,000 to 2,200 um), where no signal may run. Its report also gave Metal3 and Metal5 resources of about 18 million, against the tens of thousands that a layer of this die has, so the region command did not act as read and the run says nothing about the strip. It was not taken further, and no detailed route was run on it.
