@@ -138,3 +138,8 @@ Route adjustment in the strip, tried at global route
 ----------------------------------------------------
 
 Most of the detailed route's time goes to the strip's north-east corner. A global route of run 1's ``5_groute.odb`` (1 thread, 12 minutes, beside run 2) with the strip given adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5 (``set_global_routing_region_adjustment`` west of the array, 0.2 elsewhere) overflowed 13,867 times, with 11,757 markers in the congestion report spread over the partitions' outlines as well (about 590 in each 200 um square along y 400 to 600 um from x 1,000 to 2,200 um), where no signal may run. Its report also gave Metal3 and Metal5 resources of about 18 million, against the tens of thousands that a layer of this die has, so the region command did not act as read and the run says nothing about the strip. It was not taken further, and no detailed route was run on it.
+
+Detailed route, run 2
+---------------------
+
+Run 2 (14 threads) reproduced run 1's violation counts round by round (20,504, 9,002, 8,610, 2,852 ... 1,183 after the 11th round, 1 after the 22nd) and was no faster in the later rounds, which the strip's corner at the channel mouth holds up. It stopped at its 30th round with the one short left, at about 06:30. The check found 29 antenna violations; after their repair the second detailed route started from 3,354 violations and was at 87 after its 11th round at 06:58, when this record was written. Its end, the ECOs and the final stage follow in the next record.
