@@ -142,4 +142,9 @@ Most of the detailed route's time goes to the strip's north-east corner. A globa
 Detailed route, run 2
 ---------------------
 
-Run 2 (14 threads) reproduced run 1's violation counts round by round (20,504, 9,002, 8,610, 2,852 ... 1,183 after the 11th round, 1 after the 22nd) and was no faster in the later rounds, which the strip's corner at the channel mouth holds up. It stopped at its 30th round with the one short left, at about 06:30. The check found 29 antenna violations; after their repair the second detailed route started from 3,354 violations and was at 87 after its 11th round at 06:58, when this record was written. Its end, the ECOs and the final stage follow in the next record.
+Run 2 (14 threads) reproduced run 1's violation counts round by round (20,504, 9,002, 8,610, 2,852 ... 1,183 after the 11th round, 1 after the 22nd) and was no faster in the later rounds, which the strip's corner at the channel mouth holds up. It stopped at its 30th round with the one short left, at about 06:30. The check found 29 antenna violations; after their repair the second detailed route started from 3,354 violations and was at 87 after its 11th round at 06:58, when this record was written. The second pass ended at its 30th round with 2 violations, both Metal5 shorts between broadcast forks at the same corner (``broadcast_fork_69_out`` with ``broadcast_fork_121_out`` at (977.38, 977.66) um, ``broadcast_fork_82_out`` with ``broadcast_fork_139_out`` at (970.54, 981.86) um), and 3 antenna violations; the stage wrote ``6_route.odb`` at 07:37. The route stage took 3 h 4 min at 14 threads (04:33 to 07:37), about two hours of it in the rounds at the corner.
+
+Extracted before the ECO
+------------------------
+
+The extraction of the routed layout (``7_eco_before_slow.spef``) reads setup -0.97 ns, TNS -27.06 ns, and hold -0.04 ns, where the global route's estimate read +0.03 ns; the earlier outline's layout read -0.08 ns at the same point. The partition clock pins arrive at 1.198, 1.295, 1.348 and 1.345 ns against the registers' mean of 3.484 ns, leads of 2.29, 2.19, 2.14 and 2.14 ns for 2.22, close to the estimate's. The misses are not in the clock branches. The worst paths end in the result collector (``u_results.beat_index``, ``u_results.fifo``, ``res_ready``) and are carried by small drivers on long wires that the estimate had met: from ``res_ready[3]``, a ``sg13g2_buf_2`` (``place3460``) drives 0.50 pF at 1.58 ns of slew and a ``sg13g2_nand2_2`` 0.38 pF in 2.56 ns (-0.97 ns); on the collector's grant path a ``sg13g2_nor2_1`` drives 0.12 pF at 1.57 ns (-0.61 ns). So the fitted resistance, taken from the clock trunk, is optimistic for the long signal nets of the strip, and the repairs at the global route left them weak. The ECO's first step repairs slew and capacitance on the extraction; its result was not in when this record was written. The estimate for signal nets (the platform's values for short nets, or a fit on signal nets of the extraction) is the next thing to settle, at global route against this extraction.
