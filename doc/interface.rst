@@ -124,7 +124,7 @@ where terms whose index lies outside 0 to 63 are 0, ``clamp`` limits to -1,048,5
 
 At the default 128 sweeps the corrections lie within 2/64 sample of the exact solution of the zone's normal equations for any ``PIN``, when the weights along the aperture vary by up to a factor of two. Fewer sweeps leave the smooth part of the profile unsolved, by up to 5/64 sample at 96 sweeps and 25/64 at 64 in the model's self-test. A pair whose weight is far below its neighbours' slows the solve, so raise ``SWEEPS`` where such pairs are expected. With one pair at 1% of the others' weight and ``PIN`` at an end of the aperture, 255 sweeps leave up to 16/64 sample.
 
-A zone's solve takes 35 cycles for each element that is solved and 1 cycle for each skipped element (the pinned one and any with ``diag[e] = 0``) in every sweep, and about 20 cycles more to start. With 63 elements solved that is 2,206 cycles a sweep, or 282,368 cycles (2.05 ms) at 128 sweeps. The four beats are then offered 17 cycles apart.
+A zone's solve takes 35 cycles for each element that is solved and 3 cycles for each skipped element (the pinned one and any with ``diag[e] = 0``) in every sweep. With 63 elements solved that is 2,208 cycles a sweep, or 282,624 cycles (2.06 ms) at 128 sweeps. The first zone's first beat is offered its sweeps' cycles plus 4 cycles after the clock edge that takes ``ZONE_EN``, ``SWEEPS`` and ``PIN``; counted from the transfer of a ``tlast`` that aborts the last capture, that is its sweeps' cycles plus 8. Each later zone's first beat is offered its sweeps' cycles plus 20 cycles after the previous zone's last beat. Both figures are 2 cycles less when element 63 is skipped in the last sweep or ``SWEEPS`` is 0. The four beats of a zone are offered 17 cycles apart.
 
 A zone's corrections leave on ``m_axis`` as four beats before the next zone's solve starts. A beat counts as sent once it is offered on ``m_axis``. Neither the next zone's solve nor the clear after the last zone waits for the beat to be accepted. Later beats wait behind it. After the last enabled zone has been sent, all 256 records and all zone counts are cleared (256 cycles), and a new round starts. ``COUNTS`` keeps the round's counts until the clear ends.
 

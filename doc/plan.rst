@@ -114,7 +114,7 @@ Field widths
 
 A pair result carries ``|d| <= 512`` in 1/64 sample and ``w <= 32,768``. Element ``e`` takes part in at most four pairs per snapshot, two as ``i`` and two as ``j``. Its ``rhs`` therefore changes by at most 2 x 32,768 x 512 + 2 x 32,768 x 448 = 32,768 x 1,920 per snapshot, and its ``diag`` by at most 4 x 32,768 = 2^17. With ``SNAPS`` capped at 32, ``|rhs| <= 2,013,265,920 < 2^31`` and ``diag <= 2^22``, so the 32-bit fields cannot overflow. The cap could be 34 before ``rhs`` reached its range, and 32 keeps a margin. The saturation logic stays as a guard against a fault and reports it in ``STATUS.SATURATED``.
 
-The solver keeps ``x`` in 1/1024 sample as 18-bit signed values. Its numerator is at most 16 x 2^31 + 4 x 2^20 x 2^17, under 2^40, so it is formed in 41 bits, and the quotient saturates at the 18-bit range before the output is rounded down to 12 bits in 1/64 sample.
+The solver keeps ``x`` in 1/8192 sample as 21-bit signed values. Its numerator ``N = 128 rhs[e] + ...`` is at most 128 x 2^31 + 4 x 2^20 x 2^20, under 2^43, and the RTL forms it in 45 bits. The quotient saturates at the 21-bit range, and each correction is rounded to nearest into 12 bits in 1/64 sample.
 
 Solve
 ~~~~~

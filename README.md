@@ -34,7 +34,7 @@ The RTL's last change is in the top's solver. Each Gauss-Seidel update is over-r
 | Channels between partitions | at most 80 um | 79.80 and 79.68 um | [top_groute_1](runs/top_groute_1.rst) |
 | Channel use | at most 70% of raw tracks | 71.3% and 73.9% at the worst cuts, no overflow; listed | [top_solver_13](runs/top_solver_13.rst) |
 | Bench mutants, top draw | 85% | 28 of 30 (93.3%), control 15 of 20 (75%). The two survivors change nothing at the ports: one lets the result counter of the snapshot timer count while no snapshot runs (it is loaded with 0 at every start), the other writes partition 3's beat 3 into SRAM field 4, which partition 3 never reads | `signoff run --only lock,design,bench,coverage,mutants` on the mended solver |
-| Solve at the default settings | within 2/64 sample of the exact solution (interface specification, Rounds and solve) | 1.40/64 at 128 sweeps over 60 random zones (model self-test, seed 1); through the ports, four profiles at 20, 8, 15 and 5/64 from the true delays, each within its converged error plus 2/64 (147 to 433/64 off at the earlier default of 8 sweeps) | `make model`, bench `extremes` |
+| Solve at the default settings | within 2/64 sample of the exact solution (interface specification, Rounds and solve) | 1.40/64 at 128 sweeps over 60 random zones (model self-test, seed 1); through the ports, four profiles at 20, 8, 15 and 5/64 from the true delays, each within its converged error plus 2/64 | `make model`, bench `extremes` |
 | Bench mutants, partition draw | 85% | 27 of 30 (90%), control 20 of 20, with a stuck SRAM read bit in the `mbist` run | [bench_mutants_2](runs/bench_mutants_2.rst) |
 | Coverage | 90% of lines and branches | passes in the partition's `signoff` run and in CI | CI `ci_function` |
 | Memory BIST, 18 SRAMs | passes, and fails on a faulty SRAM | passes in RTL and on the final netlists of both levels together, from a random start: `mbist_done` at cycle 2,568 of 2,600, `mbist_fail` 0 (seed 1); `mbist_fail` rises with a stuck read bit in any partition's or the top's SRAM (RTL), and in `u_part2`'s and the top's on the final netlists | bench `mbist`, `make check-mbist`, `make check-sim-faults`, partition `signoff` run (`gatesim`) |
