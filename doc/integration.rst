@@ -90,7 +90,7 @@ APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwda
 Supply
 ------
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Connect each rail from TopMetal2 to the block's TopMetal1 bars at three taps on the north edge and three on the south. On the earlier outline (die 3,659.52 x 1,980.72 um), with the whole array analysed flat from these six taps per rail at 1.25 times peak power, the static IR drop was 22.54 mV on ``VDD`` (1.88%) and 22.64 mV on ``VSS`` (1.89%), within 2% of the supply (run record "Top second ECO: the whole run's last misses mended on kept routes"). The bars of the present outline are wider for its longer spans, and the plan estimates 20.6 to 21.6 mV on ``VDD`` and 20.0 to 21.2 mV on ``VSS``. The flat run on its final layouts has not been made yet.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Connect each rail from TopMetal2 to the block's TopMetal1 bars at three taps on the north edge and three on the south. With the whole array analysed flat from these six taps per rail at 1.25 times peak power, the static IR drop is 20.99 mV on ``VDD`` (1.75%) and 20.69 mV on ``VSS`` (1.72%), within 2% of the supply (run record "Whole make signoff from an empty build"). The worst cells are in ``u_part3`` (VDD) and ``u_part2`` (VSS).
 
 The die is 3,733.44 x 2,033.64 um. Each tap is a 20 um wide TopMetal1 pin across the rail's bar in the margin, over the middle of the strip and of each partition column, with its centre at:
 

@@ -159,7 +159,7 @@ Top
 
 The die follows from the partition's outline (1,316.64 x 941.22 um). Across, the 980.16 um strip, two partitions, an 80 um channel and the 40 um east margin come to 3,733.28 um, rounded up to 3,733.44 um on the 0.48 um grid. Up, two partitions, an 80 um channel and two 34 um margins come to 2,030.44 um, rounded up to a whole number of rows, 2,033.64 um. The die is thus 3,733.44 x 2,033.64 um (7.59 mm², within the goal of 7.75 mm²). The array is centred in the die, and the core extends at least 1.9 um beyond its outer edges, to 30.24 um from the south and north edges, with an even number of rows (522). The VDD bridges under the margins' VSS bars land their vias between the partitions' outer edges and the core's edges, outside the partitions, whose abstract blocks Metal5 and TopMetal1 to their edges. With an even number of rows the core ends on a VSS rail at both edges, so the strip's VDD straps stop a row short of it and leave room for their bridges' vias too. A strap's bridge reaches at most that row into the core. The straps over the lower SRAM stop further in, at its grid's first Metal5 strap, and reach the bridge on TopMetal1, because a Metal5 bridge up to their ends would short VDD to that VSS strap (design review D7). Each margin holds a VSS bar of 11.12 um and a VDD bar of 14.12 um TopMetal1, 2 um apart, 1 um from the die's edge and 2 um from the core's. The VDD bar is the wider one because VDD also passes the Metal5 bridges under the VSS bar, which keeps the two rails' flat drops close. The strip on the west holds the top's logic and its two SRAMs, because an SRAM strip is 784 um long. It is 980 um rather than 900 um wide so that a 156 um corridor stays free east of the SRAMs. With 900 um the signals that cross the lower SRAM, which blocks Metal1 to Metal4, overflowed the global route 2,390 times. The partitions form a 2x2 array east of it: ``u_part0`` north-west, ``u_part1`` south-west (mirrored about x), ``u_part2`` north-east, ``u_part3`` south-east (mirrored), with channels of at most 80 um. Mirroring brings every partition's pins next to the array's horizontal midline.
 
-The margins are set by the bars, and the bars by the flat IR drop of the whole array. In the flat run with node drops on the layouts signed off with the earlier outline (partitions of 1,279.68 x 918.54 um, bars of 9.23 and 12.23 um), the worst VDD cell sits in ``u_part2`` beside the horizontal channel, at 22.54 mV: 16.37 mV on the north bar up to the end of that partition strap, 4.27 mV along the strap and 1.90 mV on the Metal1 rail. The worst VSS cell, at 22.64 mV, splits into 17.44, 3.60 and 1.60 mV. Between two taps a bar drops I ρ S / (8 w) in the middle, for the current I drawn over the span S and the width w. The current of each partition column is unchanged, and the span between the middle and the east tap grows from 1,359.52 to 1,396.48 um, so the bar's part grows 1.027 times. The end span east of the last tap grows alike, from 680.00 to 698.48 um. A partition strap's part goes with its current per unit length times its length squared, 0.949 times 1.048, or 0.994 times, since the partition is 5.4% larger in area and its straps run 2.4% longer. The rail's part goes with the current density, 0.949 times. With the earlier bars the worst cells would then reach 16.82 + 4.24 + 1.80 = 22.86 mV (VDD) and 17.91 + 3.58 + 1.52 = 23.01 mV (VSS), less margin than before. To keep at least the earlier margins (1.46 mV and 1.36 mV under the 24 mV limit), the bar's part may be 16.50 mV on VDD and 17.54 mV on VSS, so the bars must be at least 12.46 and 9.43 um wide, 12.5 and 9.5 um. With the gaps and the edge that needs 27 um between the core's edge and the die's. Margins of 30 um leave 26.46 um, and since the die's and the core's edges move in whole rows of 3.78 um, the next die with the same room at both edges has 29.24 um, from 34 um margins. The bars there are 11.12 and 14.12 um, and the estimate is 14.56 + 4.24 + 1.80 = 20.60 mV on VDD and 14.87 + 3.58 + 1.52 = 19.97 mV on VSS, 3.40 and 4.03 mV under the limit. The strip's straps stay 10 um wide at a 54.73 um pair pitch. Their drop grows with the strip's height, 1.027 times, from a worst strip cell at 17.44 mV (VDD) and 19.71 mV (VSS), which stays under the array's worst. The flat check (``checks/phys/ir_flat.py``) run on the placed databases of both levels, whose power has no clock tree and no later repair, gives 16.52 mV (VDD) and 16.07 mV (VSS), against 16.87 mV and 17.02 mV on the placed databases of the earlier outline, with a strip cell now the worst on both rails (run record "Top on the 53% partition outline"). Scaled by each rail's ratio of final to placed drop in the earlier build, that is about 21.6 mV and 21.2 mV. Only the run on the final layouts of both levels judges the grid.
+The margins are set by the bars, and the bars by the flat IR drop of the whole array. In the flat run with node drops on the layouts signed off with the earlier outline (partitions of 1,279.68 x 918.54 um, bars of 9.23 and 12.23 um), the worst VDD cell sits in ``u_part2`` beside the horizontal channel, at 22.54 mV: 16.37 mV on the north bar up to the end of that partition strap, 4.27 mV along the strap and 1.90 mV on the Metal1 rail. The worst VSS cell, at 22.64 mV, splits into 17.44, 3.60 and 1.60 mV. Between two taps a bar drops I ρ S / (8 w) in the middle, for the current I drawn over the span S and the width w. The current of each partition column is unchanged, and the span between the middle and the east tap grows from 1,359.52 to 1,396.48 um, so the bar's part grows 1.027 times. The end span east of the last tap grows alike, from 680.00 to 698.48 um. A partition strap's part goes with its current per unit length times its length squared, 0.949 times 1.048, or 0.994 times, since the partition is 5.4% larger in area and its straps run 2.4% longer. The rail's part goes with the current density, 0.949 times. With the earlier bars the worst cells would then reach 16.82 + 4.24 + 1.80 = 22.86 mV (VDD) and 17.91 + 3.58 + 1.52 = 23.01 mV (VSS), less margin than before. To keep at least the earlier margins (1.46 mV and 1.36 mV under the 24 mV limit), the bar's part may be 16.50 mV on VDD and 17.54 mV on VSS, so the bars must be at least 12.46 and 9.43 um wide, 12.5 and 9.5 um. With the gaps and the edge that needs 27 um between the core's edge and the die's. Margins of 30 um leave 26.46 um, and since the die's and the core's edges move in whole rows of 3.78 um, the next die with the same room at both edges has 29.24 um, from 34 um margins. The bars there are 11.12 and 14.12 um, and the estimate is 14.56 + 4.24 + 1.80 = 20.60 mV on VDD and 14.87 + 3.58 + 1.52 = 19.97 mV on VSS, 3.40 and 4.03 mV under the limit. The strip's straps stay 10 um wide at a 54.73 um pair pitch. Their drop grows with the strip's height, 1.027 times, from a worst strip cell at 17.44 mV (VDD) and 19.71 mV (VSS), which stays under the array's worst. The flat check (``checks/phys/ir_flat.py``) run on the placed databases of both levels, whose power has no clock tree and no later repair, gives 16.52 mV (VDD) and 16.07 mV (VSS), against 16.87 mV and 17.02 mV on the placed databases of the earlier outline, with a strip cell now the worst on both rails (run record "Top on the 53% partition outline"). Scaled by each rail's ratio of final to placed drop in the earlier build, that is about 21.6 mV and 21.2 mV. Only the run on the final layouts of both levels judges the grid, and it gives 20.99 mV (VDD) and 20.69 mV (VSS) (run record "Whole make signoff from an empty build").
 
 The input bank sits under the input pins in the strip's south half and feeds the broadcast bank at the mouth of the horizontal channel, from which the bus forks to the two west partitions and runs along the channel to the east pair. The east pair's result registers sit beside the broadcast bank, in two regions north and south of the mouth, because placement otherwise sets them level with the east partitions' pins, across a west partition from them. The two top SRAMs sit against the west edge and face each other across the whole strip: the lower one on the core's south edge with its pins to the north, the upper one in the north half with its pins to the south. All of the strip's logic, the accumulator and solver included, thus lies between them, and no net has to run round an SRAM through the 180 um corridor east of it. The first floorplan put the lower SRAM at 1,080 um, and about 420 nets that joined logic on its two sides overflowed that corridor at global route. The lower SRAM sits one row and its 5 um halo above the core's south edge. The upper one leaves 85.48 um between its north edge and the core's, where the APB, BIST and scan logic sit under their pins. The output pins lie between the two SRAMs above the midline, centred 276 um below the upper SRAM, and the output bank sits under them. Its region reaches 150 um past the pins' centre and so stays about 120 um clear of the SRAM's halo, where the SRAM's pin registers are seated. On the present outline that puts the SRAMs at y 39.06 and 1,799.14 um and the output pins' centre at 1,523.14 um.
 

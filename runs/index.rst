@@ -312,3 +312,12 @@ Every run that decided something, with the stage it reached. Timing is at the sl
      - 0
      - 0 routing violations, 0 antenna nets; SIGNOFF PASS mccall_abe, 30 passed
      - die 3,733.44 x 2,033.64 um
+   * - :doc:`make_signoff_14`
+     - both
+     - whole ``make signoff`` from an empty build at 8 threads, 4 h 29 min; ``make checks`` passed
+     - +0.006 partition, +0.108 top in sign-off; flat +0.006
+     - 0
+     - +0.050 partition, +0.048 top in sign-off; flat +0.026
+     - 0
+     - 0 routing violations, 0 antenna nets; SIGNOFF PASS abe_part (29) and SIGNOFF PASS mccall_abe (30)
+     - partition 1,316.64 x 941.22 um at 51.8%, die 3,733.44 x 2,033.64 um
