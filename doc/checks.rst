@@ -107,7 +107,7 @@ Flat IR drop
 
 ``ir_flat.py`` confirms the split of the drop between the levels with one flat analysis of the whole array. ``ir_flat_dump.tcl`` writes each database's supply wires, vias with their cut counts, pins and every instance's outline and typical-corner power (with the activity settings of ``ir.tcl``). The script places the four partitions' grids by their instance transforms (``u_part1`` and ``u_part3`` mirrored), joins touching shapes on one layer, so that the partitions' strap ends meet the top's TopMetal1 joins, and fixes the six taps per rail at the supply. Every cell draws its current at 1.25 times peak on the nearest node of its own Metal1 rail, and each SRAM's current is shared over its Metal4 via landings. The network of each rail is solved by a conjugate gradient with a Jacobi preconditioner to a relative residual of 1e-9, and the run fails unless the current into the taps equals the total load. Sheet and via resistances come from the technology LEF (``--resistance itf`` takes the kit's typical ITF instead). The verdict holds each rail's worst drop to 2% of 1.2 V. Its simplifications: a cell is lumped onto a rail node at most 2.5 um away, a via sits at the middle of its outline, and an SRAM's internal pin resistance is left out.
 
-On the partition alone (``--partition-alone``), fed at its north pins, the solver reads on average 0.7 mV more than ``ir.tcl`` and agrees with it within 1 mV at 69.6% (VDD) and 72.3% (VSS) of the 45,051 instances that draw power, each instance's drop in ``ir.tcl``'s voltage files compared by hand with the solver's. Its worst figures are 7.91 mV (VDD) and 7.23 mV (VSS) against 11.30 and 6.86 mV at 1.25 times. On VDD, ``ir.tcl`` reads 49 cells more than 3 mV above the solver, the clock buffers ``clkbuf_2_0_0_clk`` and ``clkbuf_2_1_0_clk`` among them (11.30 against 4.67 mV), for a reason not found.
+The solver can also take the partition alone (``--partition-alone``), fed at its north pins. That mode is not part of ``make checks``, and its comparison with ``ir.tcl`` was made on the earlier partition layout of run record "Partition second ECO: sizing on the extracted wires". There the solver read on average 0.7 mV more than ``ir.tcl`` and agreed with it within 1 mV at 69.6% (VDD) and 72.3% (VSS) of the 45,051 instances that draw power, each instance's drop in ``ir.tcl``'s voltage files compared by hand with the solver's. Its worst figures were 7.91 mV (VDD) and 7.23 mV (VSS) against 11.30 and 6.86 mV at 1.25 times. On VDD, ``ir.tcl`` read 49 cells more than 3 mV above the solver, the clock buffers ``clkbuf_2_0_0_clk`` and ``clkbuf_2_1_0_clk`` among them (11.30 against 4.67 mV), for a reason not found.
 
 Power of the IR checks and of the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,8 +128,8 @@ To find the windows, the script builds the testbench under a probe module (``pow
      - 3,984
      - All four partitions correlate the first snapshot, the top accumulates their results into the normal equations and the input streams the rest of the line
    * - Solve
-     - 473,679.9 to 930,797.8
-     - 62,860
+     - 473,679.9 to 989,439.2
+     - 70,924
      - The solver runs and the partitions are idle
 
 A second bench (``power_window_gates.sv``) runs the same testbench with Verilator on both final netlists, with the PDK's cell models and the testbench's SRAM model around the PDK's functional core. The script copies the cell models with every timing check's delayed input (``delayed_CLK`` and the like) replaced by the input itself, because Verilator ignores specify blocks and would leave those nets undriven. The bench starts the VCD at the window's first clock edge and ends the run at its last, so each dump holds one window and nothing else. Its Verilator configuration (``power_window.vlt``) leaves the testbench's own signals out, since ``read_vcd`` stops at real variables. One run is made for each window, side by side:
@@ -140,21 +140,21 @@ A second bench (``power_window_gates.sv``) runs the same testbench with Verilato
    * - Run
      - Simulated
      - Dumped
-     - Time in three runs of the check
+     - Run time
    * - Correlation
      - 0 to 44,828.2 ns
-     - 15,856.6 to 44,828.2 ns, 636 MB
-     - 50 to 55 s
+     - 15,856.6 to 44,828.2 ns, 637 MB
+     - 52 s
    * - Solve
-     - 0 to 930,797.8 ns
-     - 473,679.9 to 930,797.8 ns, 230 MB
-     - 740 to 809 s
+     - 0 to 989,439.2 ns
+     - 473,679.9 to 989,439.2 ns, 284 MB
+     - 848 s
 
-The gate-level runs stop before the testbench's verdict, 24 us before the workload's end in the solve run, so the script holds each run to the RTL run instead. Every line that the testbench prints up to the window's end must be the same as in RTL (3 lines in the correlation run, 13 in the solve run, among them 8 snapshot results with their cycle counts), every interval in which the four partitions' ``part_busy`` ports are all high must fall on the same edges (1 and 8 intervals), and no ``ERROR`` line may appear. The script also checks that each dump begins and ends on the window's edges.
+The gate-level runs stop at the window's end, before the testbench's verdict, so the script holds each run to the RTL run instead. Every line that the testbench prints up to the window's end must be the same as in RTL (3 lines in the correlation run, 13 in the solve run, among them 8 snapshot results with their cycle counts), every interval in which the four partitions' ``part_busy`` ports are all high must fall on the same edges (1 and 8 intervals), and no ``ERROR`` line may appear. The script also checks that each dump begins and ends on the window's edges.
 
-``power_window.tcl`` then loads each database as ``ir.tcl`` does: the typical corner (1.20 V, 25 °C) with the standard-cell and SRAM Liberty files, the partition's typical timing view at the top, the level's ``func.sdc``, the platform's ``setRC.tcl`` and the wire loads of ``estimate_parasitics -placement``. It reads the dump with ``read_vcd`` under the instance's scope and adds up the power of every instance as ``ir_flat_dump.tcl`` does, so that only the activity differs from the vectorless figure. Every pin must take its activity from the dump (82,265 pins in the partition, 78,073 in the top). The partition's database is analyzed once for each of its four instances, and the top's database once for its own cells and SRAMs, with the partitions left out. The whole design is the sum of the four partitions and the top's own cells. The verdict holds the busiest partition to the vectorless power of one partition, the top's own cells to the top's vectorless figure and the whole design to four partitions and the top.
+``power_window.tcl`` then loads each database as ``ir.tcl`` does: the typical corner (1.20 V, 25 °C) with the standard-cell and SRAM Liberty files, the partition's typical timing view at the top, the level's ``func.sdc``, the platform's ``setRC.tcl`` and the wire loads of ``estimate_parasitics -placement``. It reads the dump with ``read_vcd`` under the instance's scope and adds up the power of every instance as ``ir_flat_dump.tcl`` does, so that only the activity differs from the vectorless figure. Every pin must take its activity from the dump (81,451 pins in the partition, 86,767 in the top). The partition's database is analyzed once for each of its four instances, and the top's database once for its own cells and SRAMs, with the partitions left out. The whole design is the sum of the four partitions and the top's own cells. The verdict holds the busiest partition to the vectorless power of one partition, the top's own cells to the top's vectorless figure and the whole design to four partitions and the top.
 
-The logs and dumps go to ``build/checks/phys/power_window/``, with one analysis log for each window and instance (``correlation_u_part0.log``, ``solve_top.log`` and so on). Each simulation and each analysis takes one thread. The whole check took 21 minutes at 4 threads from an empty output folder. Of that, 8 minutes built the gate-level bench and 12 went to the solve run, beside which the correlation run and its analyses finished. Verilator skips the build when its inputs have not changed, which brings a second run down to 14 minutes.
+The logs and dumps go to ``build/checks/phys/power_window/``, with one analysis log for each window and instance (``correlation_u_part0.log``, ``solve_top.log`` and so on). Each simulation and each analysis takes one thread. The whole check took 24 minutes at its default of 4 threads from an empty output folder. Of that, 8.5 minutes built the gate-level bench and 14 went to the solve run, beside which the correlation run and its analyses finished. Verilator skips the build when its inputs have not changed.
 
 .. list-table:: Power at the typical corner on the signed-off layout (mW)
    :header-rows: 1
@@ -164,42 +164,42 @@ The logs and dumps go to ``build/checks/phys/power_window/``, with one analysis 
      - Top's own cells and SRAMs
      - Whole design
    * - IR checks, vectorless
-     - 79.57
-     - 90.61
-     - 408.9
+     - 78.03
+     - 96.93
+     - 409.0
    * - Sign-off, workload's whole run
-     - 12.94
-     - 13.36
-     - 65.1
+     - 12.12
+     - 14.26
+     - 62.7
    * - Workload, correlation window
-     - 34.55 (``u_part2``, the others 34.24 to 34.47)
-     - 14.01
-     - 151.6
+     - 33.95 (``u_part2``, the others 33.64 to 33.86)
+     - 14.38
+     - 149.5
    * - Workload, solve window
-     - 4.05 (all four within 0.01)
-     - 9.62
-     - 25.8
+     - 3.90 (all four 3.901)
+     - 10.33
+     - 25.9
    * - Vectorless over the busiest window
      - 2.30 times
-     - 6.47 times
-     - 2.70 times
+     - 6.74 times
+     - 2.74 times
 
-The vectorless figures are the power in the flat IR check's dumps of the signed-off databases (``make phys-ir-flat``). ``ir.tcl`` reads the same, 79.60 mW for the partition and 409.00 mW for the top with its four partitions. The window figures come from ``make phys-power-window`` on copies of the signed-off layout's databases, netlists and hand-off views. The whole-run figures are those of the sign-off runs of the same layouts, 12.936 mW for the partition (``runs/signoff_abe_part_8.txt``) and 65.103 mW for the top with each partition at 12.94 mW (``runs/signoff_mccall_abe_10.txt``), and the top's own figure is the top's total less four partitions. Sign-off counts the activity over the whole run and takes its wire loads from extraction, whereas the windows use the placement estimates of the IR checks, so the two kinds of figure are not strictly comparable.
+Every figure in the table comes from the layout of run record "Whole make signoff from an empty build" and from that run's own ``make checks`` and sign-off. The vectorless figures are the power in the flat IR check's dumps of the final databases (``make phys-ir-flat``), 78.026 mW for the partition and 96.932 mW for the top's own cells. ``ir.tcl`` reads the same to the three digits of PDNSim's report, 78.00 mW for the partition and 409.00 mW for the top with its four partitions. The window figures come from ``make phys-power-window`` on the same databases and final netlists. The whole-run figures are those of the sign-off runs, 12.121 mW for the partition (``runs/signoff_abe_part_14.txt``) and 62.744 mW for the top with each partition at 12.12 mW (``runs/signoff_mccall_abe_14.txt``), and the top's own figure is the top's total less four partitions. Sign-off counts the activity over the whole run and takes its wire loads from extraction, whereas the windows use the placement estimates of the IR checks, so the two kinds of figure are not strictly comparable.
 
-The correlation window is the busiest one for every level. There the busiest partition draws 2.7 times the whole run's partition power and the whole design 2.3 times, but the vectorless power is still 2.30 times the busiest partition's and 2.70 times the whole design's. No window draws more than the assumption, so the IR checks keep the vectorless power.
+The correlation window is the busiest one for every level. There the busiest partition draws 2.8 times the whole run's partition power and the whole design 2.4 times, but the vectorless power is still 2.30 times the busiest partition's and 2.74 times the whole design's. No window draws more than the assumption, so the IR checks keep the vectorless power.
 
 What was not measured:
 
 * Glitch power, since the gate-level runs have no cell delays.
 * Windows shorter than the correlation of one snapshot. Within it the work repeats with every pair window of 136 cycles.
 * The other runs of the testbench, among them memory BIST of all 18 SRAMs at once, and the scan shift.
-* The last 24 us of the workload on the netlists, after the solve window, and the testbench's verdict on them. The solve window's edges come from the RTL run, because the solver's state is not a port of the netlist.
-* The drop at the windows' power. Sign-off's own IR check, at the whole run's power, gives 2.33 mV (VDD) and 1.91 mV (VSS) in the partition and 2.62 mV and 2.23 mV in the top's grid.
+* The rest of the workload on the netlists, after the solve window, and the testbench's verdict on them. The solve window's edges come from the RTL run, because the solver's state is not a port of the netlist.
+* The drop at the windows' power. Sign-off's own IR check, at the whole run's power, gives 1.95 mV (VDD) and 1.71 mV (VSS) in the partition and 2.82 mV and 3.31 mV in the top's grid.
 
 Results on the signed-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-phys`` ran on the final databases, netlists and SPEF of the signed-off layout: the partition after its second ECO (run record "Partition second ECO: sizing on the extracted wires", sign-off excerpt ``runs/signoff_abe_part_8.txt``) and the top after its own second ECO (run record "Top second ECO: the whole run's last misses mended on kept routes", sign-off excerpt ``runs/signoff_mccall_abe_10.txt``). The IR checks were run again on copies of the same databases and gave the same figures, and the power window check and the cell counts ran on those copies and on copies of the final netlists.
+``make check-phys`` passed on the final databases, netlists and SPEF of the layout that run record "Whole make signoff from an empty build" built from an empty ``build/`` and signed off (sign-off excerpts ``runs/signoff_abe_part_14.txt`` and ``runs/signoff_mccall_abe_14.txt``). It ran in that run's ``make checks`` and took 33 minutes, most of them in the power window check.
 
 .. list-table::
    :header-rows: 1
@@ -207,40 +207,38 @@ Results on the signed-off layout
    * - Check
      - Result
    * - Flat timing
-     - PASS in every mode at both corners, worst setup +0.029 ns (``func`` and ``mbist``, slow) and worst hold +0.033 ns (``shift``, fast). Through a partition pin the worst setup is +0.395 ns, from ``u_part2``'s ``u_peak.product[35]`` to the lockup latch ``scan_lockup_u_part3_0`` (``func``, slow), and the worst hold +0.064 ns, from ``u_part1``'s ``res_data[15]`` to ``u_results.weight[31]`` (``func``, fast)
+     - PASS in every mode at both corners, worst setup +0.006 ns (``func`` and ``mbist``, slow) and worst hold +0.026 ns (every mode, fast). Through a partition pin the worst setup is +0.057 ns, from ``u_part0``'s ``u_read.g_macro[3].data_q[46]`` to the lockup latch ``scan_lockup_u_part1_3`` (``func`` and ``mbist``, slow), and the worst hold +0.061 ns, from ``u_part1``'s ``res_data[10]`` to ``u_results.weight[26]`` (every mode, fast)
    * - Utilization, partition
-     - MISS, 57.6% against 53 +- 2% (412,331 um² of cells with 650 spares over 715,808 um²), on the pending list
+     - PASS, 51.8% against 53 +- 2% (403,695 um² of cells with 637 spares over 779,122 um²)
    * - Utilization, top
-     - PASS, 24.6% (486,787 um² with 693 spares over 1,982,456 um²), at most 60%
+     - PASS, 26.4% (536,206 um² with 735 spares over 2,034,859 um²), at most 60%
    * - Floorplan, partition
      - PASS, both channels 111.80 um, 249 west pins in order
    * - Floorplan, top
      - PASS, channels 79.80 um and 79.68 um, 392 west pins in order
    * - Spares, partition
-     - PASS, 50 clusters, 500 spare cells (1.89%), farthest cell 127.8 um from a cluster
+     - PASS, 49 clusters, 490 spare cells (1.88%), farthest cell 177.3 um from a cluster
    * - Spares, top
-     - PASS, 99 clusters, 495 spare cells (1.97%), farthest cell 178.5 um from a cluster
+     - PASS, 105 clusters, 525 spare cells (1.84%), farthest cell 170.7 um from a cluster
    * - Decap
-     - PASS, 81.5% of the empty row space in the partition and 93.8% in the top
+     - PASS, 84.6% of the empty row space in the partition and 91.8% in the top
    * - IR drop, partition
-     - PASS, 79.60 mW at peak, 11.30 mV (VDD) and 6.86 mV (VSS) at 1.25 times
+     - PASS, 78.00 mW at peak, 13.38 mV (VDD) and 5.83 mV (VSS) at 1.25 times
    * - IR drop, top
-     - PASS, 409.00 mW at peak with the partitions. At the top's own cells 15.35 mV (VDD) and 9.47 mV (VSS). At the partitions 17.47 mV (1.46%, VDD) and 9.32 mV (0.78%, VSS) with their own drop added
+     - PASS, 409.00 mW at peak with the partitions. At the top's own cells 18.94 mV (VDD) and 10.11 mV (VSS). At the partitions 19.42 mV (1.62%, VDD) and 7.43 mV (0.62%, VSS) with their own drop added
    * - Flat IR drop
-     - PASS, 408.90 mW at peak, VDD 22.54 mV (1.88%) and VSS 22.64 mV (1.89%) at 1.25 times
+     - PASS, 409.03 mW at peak, VDD 20.99 mV (1.75%) and VSS 20.69 mV (1.72%) at 1.25 times
    * - Power windows
-     - PASS, the vectorless power is 2.30 times the busiest partition's, 6.47 times the top's own and 2.70 times the whole design's in the busiest window
+     - PASS, the vectorless power is 2.30 times the busiest partition's, 6.74 times the top's own and 2.74 times the whole design's in the busiest window
    * - Cell counts
-     - 128,741 logic cells placed in the whole design against the estimate of 82,000 (next section)
+     - 130,712 logic cells placed in the whole design against the estimate of 82,000 (next section)
 
-The flat IR check's worst points are in ``u_part2`` and ``u_part3``, the east pair: VDD at ``u_part2/in_data[183]`` (2,352.72, 1,164.45 um) and VSS at (2,369.52, 1,100.19 um), where the partitions' straps end in the horizontal channel. The TopMetal1 straps of ``u_part2`` and ``u_part3`` range from 4.04 to 20.64 mV (VDD) and from 1.01 to 21.04 mV (VSS), those of ``u_part0`` and ``u_part1`` reach 18.41 and 18.54 mV. The top's own grid reaches 17.44 mV (VDD) and 19.71 mV (VSS), of which its TopMetal1 takes up to 16.42 and 17.46 mV.
-
-Before the final databases existed, the top's drop was also checked on its global-route database with the database's supply pins as sources instead of the voltage-source file, and gave the same figures. The parasitics path of the flat timing was first tried with SPEF that ``estimate_parasitics -placement -spef_file`` wrote from the placed databases, with netlists written from the same databases (``func``, slow corner). The 1,813 drivers left without parasitics were unloaded spare outputs and unused ports. A net from the top into two partitions carried the top's wire capacitance plus that of both copies, so the partition's SPEF joins at the boundary.
+The flat IR check's worst points are in ``u_part2`` and ``u_part3``, the east pair, in the halves of the partitions next to the horizontal channel and far from their north pins: VDD at ``u_part3/in_data[183]`` (2,389.68, 842.73 um) and VSS at ``u_part2/in_data[157]`` (2,406.48, 1,172.01 um). The TopMetal1 straps of ``u_part2`` and ``u_part3`` range from 4.06 to 19.21 mV (VDD) and from 0.10 to 19.16 mV (VSS), and those of ``u_part0`` and ``u_part1`` reach 17.38 mV (VDD) and 17.06 mV (VSS). The top's own grid reaches 16.96 mV (VDD) and 17.51 mV (VSS), of which its TopMetal1 takes up to 14.99 and 15.51 mV.
 
 Cell counts
 ~~~~~~~~~~~
 
-``make phys-cells`` counts the placed instances of each final database by kind and reads the synthesis report of each level. The plan sizes the partition at 17,000 cells and the top's own logic at 14,000, which makes 82,000 standard cells for the whole design. On the signed-off layout it gives:
+``make phys-cells`` counts the placed instances of each final database by kind and reads the synthesis report of each level. The plan sizes the partition at 17,000 cells and the top's own logic at 14,000, which makes 82,000 standard cells for the whole design. On the layout of run record "Whole make signoff from an empty build" it gives:
 
 .. list-table::
    :header-rows: 1
@@ -257,48 +255,48 @@ Cell counts
      - Planned
    * - ``abe_part``, once
      - 20,186
-     - 26,243
-     - 17,670
-     - 18,667
+     - 25,858
+     - 18,293
+     - 24,185
      - 0
-     - 215
-     - 36,552
-     - 62,795
+     - 173
+     - 42,651
+     - 68,509
      - 17,000
    * - ``abe_part``, four copies
      - 80,744
-     - 104,972
-     - 70,680
-     - 74,668
+     - 103,432
+     - 73,172
+     - 96,740
      - 0
-     - 860
-     - 146,208
-     - 251,180
+     - 692
+     - 170,604
+     - 274,036
      - 68,000
    * - ``mccall_abe``, own cells
-     - 16,157
-     - 23,769
-     - 23,304
-     - 87,872
+     - 17,467
+     - 27,280
+     - 25,828
+     - 85,588
      - 0
-     - 1,355
-     - 112,531
-     - 136,300
+     - 1,325
+     - 112,741
+     - 140,021
      - 14,000
    * - Whole design
-     - **96,901**
-     - **128,741**
-     - 93,984
-     - 162,540
+     - **98,211**
+     - **130,712**
+     - 99,000
+     - 182,328
      - 0
-     - 2,215
-     - 258,739
-     - 387,480
+     - 2,017
+     - 283,345
+     - 414,057
      - **82,000**
 
 Logic cells are all standard cells except filler, decap, tap and antenna diode cells, so spares and ties count as logic. The SRAMs and the partitions are macros and are not counted. IHP SG13G2 needs no tap cells. The synthesized counts leave out the macros and agree with sign-off's ``synth_cells`` figures in ``runs/signoff.csv``.
 
-The whole design synthesizes to 118% of the estimate and places 157% of it as logic cells. The layout adds 6,057 logic cells to each partition and 7,612 to the top. Most are buffers and inverters of the clock trees and of the timing and slew repairs (6,722 placed against 3,776 synthesized in the partition, 6,502 against 2,832 in the top), tie cells (1,766 and 2,394 outside the spare clusters), hold delay cells (697 and 807) and the spare clusters with their ties (650 and 693 cells).
+The whole design synthesizes to 120% of the estimate and places 159% of it as logic cells. The layout adds 5,672 logic cells to each partition and 9,813 to the top. Most are buffers and inverters of the clock trees and of the timing and slew repairs (6,335 placed against 3,776 synthesized in the partition, 9,170 against 3,212 in the top), tie cells (1,759 and 2,594 outside the spare clusters), hold delay cells (719 and 477) and the spare clusters with their ties (637 and 735 cells).
 
 Seen failing
 ~~~~~~~~~~~~
@@ -354,7 +352,7 @@ Seen failing
      - ``--top-netlist`` naming a file that does not exist
      - ``FAIL, build/checks/phys/bad/no_such_final.v does not exist``, exit 1
    * - Power windows
-     - a copy of the dump logs with the partition's vectorless power cut from 79.571 to 20.000 mW, on the signed-off layout
+     - a copy of the dump logs with the partition's vectorless power cut from 79.571 to 20.000 mW, on the earlier layout
      - ``MISS busiest partition, 34.55 mW in the correlation window against the vectorless 20.00 mW``, exit 1, after the whole run of 14 minutes
    * - Power windows
      - ``power_window.tcl`` alone on the correlation dump under the scope of a partition that does not exist (``u_part9``)
@@ -369,7 +367,7 @@ Seen failing
      - a synthesis report that does not exist
      - ``MISS synthesis report ... does not exist``, exit 1
 
-The bad inputs of the earlier checks were made from the databases that each row names, before the final layout existed. ``make phys-bad-inputs`` has not been run on the signed-off databases.
+The power window row ran on the earlier layout of run records "Partition second ECO: sizing on the extracted wires" and "Top second ECO: the whole run's last misses mended on kept routes". The other rows were made from the databases that they name, before the final layout existed. ``make phys-bad-inputs`` is not part of ``make checks``, so the run of run record "Whole make signoff from an empty build" did not include it.
 
 Simulation checks
 -----------------
@@ -453,7 +451,7 @@ The memory BIST check runs in Icarus like the others. Verilator 5.046 compiles t
 Results on the signed-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-sim`` passed on the final netlists and chain files of the signed-off layout, the partition after its second ECO and the top after its own (run records "Partition second ECO: sizing on the extracted wires" and "Top second ECO: the whole run's last misses mended on kept routes"). The memory BIST check ran on copies of the same netlists.
+``make check-sim`` passed on the final netlists and chain files of the layout that run record "Whole make signoff from an empty build" built from an empty ``build/`` and signed off (sign-off excerpts ``runs/signoff_abe_part_14.txt`` and ``runs/signoff_mccall_abe_14.txt``). It ran first in that run's ``make checks`` and took 9 minutes, most of them in the top's scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -463,20 +461,18 @@ Results on the signed-off layout
    * - Scan shift, partition
      - PASS, chains of 589, 589, 589 and 587 flops, 0 bits wrong, 0 flop states out of the listed order
    * - Scan shift, top
-     - PASS, chains of 3,246, 3,246, 3,246, 3,236 and 338 flops (890, 890, 890, 888 and 338 of them in the top's own logic), 0 bits wrong, 0 flop states out of the listed order
+     - PASS, chains of 3,316, 3,316, 3,316, 3,306 and 338 flops (960, 960, 960, 958 and 338 of them in the top's own logic), 0 bits wrong, 0 flop states out of the listed order
    * - No unknown after reset
-     - PASS, all seven control outputs known in all 1,092 samples. The data outputs end with 196 unknown bits (``m_axis_tdata`` 192, ``scan_out`` 4), which are not judged.
+     - PASS, all seven control outputs known in all 1,092 samples. The data outputs end with 195 unknown bits (``m_axis_tdata`` 192, ``scan_out`` 3), which are not judged.
    * - Input latency
      - PASS, 4 cycles in each partition (limit 5), every written element equal to the one sent
    * - Memory BIST
-     - PASS, ``mbist_done`` at cycle 2,568 of 2,600, ``mbist_fail`` 0, both flags known in all 7,132 samples, 1,280 BIST reads and 1,280 writes on each of the 18 SRAMs, seed 1, 23 s of which 9 s compiling (``make check-mbist``). Seeds 2, 3 and 4 give the same result.
-
-Before the signed-off layout, the scan shift, reset and latency checks passed on the placed netlists of both levels with scan, on the partition after clock tree synthesis, and on the final netlists after the top's first detailed route and after its first ECO. The reset and latency checks also passed on the synthesized netlists.
+     - PASS, ``mbist_done`` at cycle 2,568 of 2,600, ``mbist_fail`` 0, both flags known in all 7,132 samples, 1,280 BIST reads and 1,280 writes on each of the 18 SRAMs, seed 1, 25 s of which 12 s compiling. Seeds 2, 3 and 4, which ``make checks`` does not run, gave the same result on the earlier layout.
 
 Seen failing
 ~~~~~~~~~~~~
 
-``make check-sim-faults`` writes the faulty copies to ``build/checks/sim/fault/`` with ``checks/netlist_fault.py`` and runs each check on its copy. It passes only when every check fails. It passed on the final netlists of the signed-off layout in 2 minutes, with the results below. The rows run by hand are not part of the target.
+``make check-sim-faults`` writes the faulty copies to ``build/checks/sim/fault/`` with ``checks/netlist_fault.py`` and runs each check on its copy. It passes only when every check fails. It is not part of ``make checks``. It passed in 2 minutes on the final netlists of the earlier layout of run records "Partition second ECO: sizing on the extracted wires" and "Top second ECO: the whole run's last misses mended on kept routes", with the results below. The rows run by hand are not part of the target.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +561,7 @@ The tolerance is 10 ps because the hand-off constraints count each port budget f
 Results so far
 ~~~~~~~~~~~~~~
 
-``make check-handoff`` passed on the hand-off views of the signed-off layouts, with the sign-off reports of both levels' last whole runs. The views were rebuilt with ``make handoff`` from the signed-off final databases, and the Liberty, LEF and GDS came out identical to the signed-off ones. All 18 sessions loaded without a warning. The largest differences are those of the paths through a port.
+``make check-handoff`` passed on the hand-off views that run record "Whole make signoff from an empty build" wrote, with the sign-off reports of the same run (sign-off excerpts ``runs/signoff_abe_part_14.txt`` and ``runs/signoff_mccall_abe_14.txt``). It ran last in that run's ``make checks`` and took 19 seconds. All 18 sessions loaded without a warning. The largest differences are those of the paths through a port.
 
 .. list-table::
    :header-rows: 1
@@ -578,47 +574,47 @@ Results so far
      - Hold, sign-off
    * - ``mccall_abe``
      - ``func``, slow
-     - 0.223070 ns
-     - 0.223070 ns
-     - 0.249336 ns
-     - 0.249336 ns
+     - 0.107704 ns
+     - 0.107707 ns
+     - 0.141303 ns
+     - 0.141295 ns
    * - ``mccall_abe``
      - ``func``, fast
-     - 2.139750 ns
-     - 2.139747 ns
-     - 0.060228 ns
-     - 0.060231 ns
+     - 2.187194 ns
+     - 2.187194 ns
+     - 0.048144 ns
+     - 0.048143 ns
    * - ``mccall_abe``
      - ``shift``, typical
-     - 14.587965 ns
-     - 14.586366 ns
-     - 0.133016 ns
-     - 0.133016 ns
+     - 15.207180 ns
+     - 15.207650 ns
+     - 0.101241 ns
+     - 0.101241 ns
    * - ``abe_part``
      - ``func``, slow
-     - 0.028982 ns
-     - 0.028982 ns
-     - 0.131746 ns
-     - 0.131747 ns
+     - 0.006002 ns
+     - 0.006003 ns
+     - 0.179182 ns
+     - 0.179183 ns
    * - ``abe_part``
      - ``func``, fast
-     - 2.457485 ns
-     - 2.462504 ns
-     - 0.060729 ns
-     - 0.060729 ns
+     - 2.325914 ns
+     - 2.320457 ns
+     - 0.049484 ns
+     - 0.050281 ns
    * - ``abe_part``
      - ``shift``, fast
-     - 18.510436 ns
-     - 18.515454 ns
-     - 0.060719 ns
-     - 0.060720 ns
+     - 18.466805 ns
+     - 18.472262 ns
+     - 0.049475 ns
+     - 0.050277 ns
 
-The partition's ``func`` setup at the fast corner ends at ``part_busy`` from the input ``res_ready`` and differs by 5.0 ps, the largest of all. The pin check passed with 249 partition pins and 392 top pins on the west edge in order, 100 top signal pins on the north edge, and the notes' 392 positions.
+The partition's setup at the fast corner differs by 5.5 ps in ``func`` and in ``shift``, the largest of all. In ``func`` the standalone session ends it at the output ``scan_out[3]`` from the flop ``u_read.g_macro[3].data_q[46]``. The top's sign-off ``func`` figure at the slow corner, 0.107707 ns in ``report.json``, matches the 0.1077 ns of ``setup.rpt``. The pin check passed with 249 partition pins and 392 top pins on the west edge in order, 100 top signal pins on the north edge, and the notes' 392 positions.
 
 Seen failing
 ~~~~~~~~~~~~
 
-``make handoff-bad-inputs`` writes the bad copies to ``build/checks/handoff/bad/`` and runs a check on each. It passes only when every check fails.
+``make handoff-bad-inputs`` writes the bad copies to ``build/checks/handoff/bad/`` and runs a check on each. It passes only when every check fails. It is not part of ``make checks``, and the results below are from the earlier layout of run records "Partition second ECO: sizing on the extracted wires" and "Top second ECO: the whole run's last misses mended on kept routes".
 
 .. list-table::
    :header-rows: 1
