@@ -393,7 +393,7 @@ Run all of them from the project root with ``make check-sim``, or one of them wi
    * - ``check-scan-mccall_abe``
      - ``scan_shift.sh mccall_abe``
      - top and partition
-     - 5 min
+     - 8 min
    * - ``check-x``
      - ``x_after_reset.sh``
      - top and partition
@@ -530,7 +530,7 @@ Run both from the project root with ``make check-handoff``, which ``make checks`
      - Run time
    * - ``handoff-standalone``
      - ``standalone.py``, ``standalone.tcl``
-     - OpenSTA (``sta``), one fresh session for each level, mode and corner, four at a time
+     - OpenSTA (``sta``), one fresh session for each level, mode and corner, as many at a time as ``THREADS`` (8 by default)
      - 35 s
    * - ``handoff-pins``
      - ``pin_order.py``
