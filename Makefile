@@ -67,10 +67,10 @@ $(PART)/2_floorplan.odb $(PART)/3_macros.odb $(PART)/4_pins.odb $(PART)/5_pdn.od
 
 POST_PLACE := flow/common/post_place.tcl
 $(PART)/cts.inputs: flow/abe_part/cts.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(PART_COMMON)
-$(PART)/groute.inputs: flow/abe_part/groute.tcl flow/abe_part/channels.tcl $(POST_PLACE) $(PART_COMMON)
+$(PART)/groute.inputs: flow/abe_part/groute.tcl flow/common/block_diodes.tcl flow/abe_part/channels.tcl $(POST_PLACE) $(PART_COMMON)
 $(PART)/route.inputs: flow/abe_part/route.tcl flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
-$(PART)/eco.inputs: flow/abe_part/eco.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
-$(PART)/eco2.inputs: flow/abe_part/eco2.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
+$(PART)/eco.inputs: flow/abe_part/eco.tcl flow/common/block_diodes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
+$(PART)/eco2.inputs: flow/abe_part/eco2.tcl flow/common/block_diodes.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
 $(PART)/final.inputs: flow/abe_part/final.tcl flow/common/fill.json flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh $(POST_PLACE) $(PART_COMMON)
 
 $(PART)/7_cts.odb: $(PART)/6_place.odb $(PART)/cts.inputs
@@ -141,10 +141,10 @@ $(TOP)/pins.inputs: flow/mccall_abe/pins.tcl $(TOP_COMMON)
 $(TOP)/pdn.inputs: flow/mccall_abe/pdn.tcl flow/mccall_abe/supplies.tcl $(TOP_COMMON)
 $(TOP)/place.inputs: flow/mccall_abe/place.tcl flow/mccall_abe/supplies.tcl flow/common/scan.tcl flow/common/spares.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/cts.inputs: flow/mccall_abe/cts.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/clock_gates.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
-$(TOP)/groute.inputs: flow/mccall_abe/groute.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
+$(TOP)/groute.inputs: flow/mccall_abe/groute.tcl flow/common/block_diodes.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/route.inputs: flow/mccall_abe/route.tcl flow/mccall_abe/rc.tcl flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
-$(TOP)/eco.inputs: flow/mccall_abe/eco.tcl flow/mccall_abe/rc.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
-$(TOP)/eco2.inputs: flow/mccall_abe/eco2.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/supplies.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
+$(TOP)/eco.inputs: flow/mccall_abe/eco.tcl flow/common/block_diodes.tcl flow/mccall_abe/rc.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
+$(TOP)/eco2.inputs: flow/mccall_abe/eco2.tcl flow/common/block_diodes.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/supplies.tcl flow/common/eco_routes.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/final.inputs: flow/mccall_abe/final.tcl flow/mccall_abe/supplies.tcl flow/common/fill.json flow/common/finish.tcl flow/common/parasitics.tcl flow/common/scale_spef.py flow/common/gds.sh flow/mccall_abe/activ_fill.py $(TOP_COMMON)
 
 $(PART)/scan_chains.txt: $(PART)/6_place.odb

@@ -217,6 +217,10 @@ for {set round 0} {$round < 4} {incr round} {
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_pin_swap -setup_margin 0.25
 repair_timing -hold -hold_margin 0.08
 report_stage_timing "repaired, on the extracted wires"
+
+# Give the pins at block edges that the repairs changed their diodes
+source flow/common/block_diodes.tcl
+add_block_diodes $::macro_halo eco
 detailed_placement
 check_placement -verbose
 

@@ -175,6 +175,10 @@ repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 report_stage_timing "after sizing, extracted wires"
 report_check_types -max_slew -max_capacitance -violators
 
+# Give the pins at block edges that the repairs changed their diodes
+source flow/common/block_diodes.tcl
+add_block_diodes $::macro_halo eco2
+
 # Legalize only what changed
 # Unchanged cells are locked, so that only resized and new cells move.
 set locked {}

@@ -40,6 +40,10 @@ global_route -end_incremental -allow_congestion -congestion_iterations 20
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
+
+# Put a diode beside each SRAM input, each input port and each gate that a port drives
+source flow/common/block_diodes.tcl
+add_block_diodes $::macro_halo groute
 detailed_placement
 check_placement -verbose
 

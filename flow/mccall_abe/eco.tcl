@@ -216,6 +216,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
   incr mended
 }
 puts "eco: $mended hold endpoints given a delay cell"
+
+# Give the pins at block edges that the repairs changed their diodes
+source $project_root/flow/common/block_diodes.tcl
+add_block_diodes $sram_halo eco
 detailed_placement
 check_placement -verbose
 

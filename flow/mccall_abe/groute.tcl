@@ -97,6 +97,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
+
+# Put a diode beside each SRAM input, each input port and each gate that a partition output drives
+source $project_root/flow/common/block_diodes.tcl
+add_block_diodes $sram_halo groute
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 30
 check_placement -verbose
