@@ -53,7 +53,7 @@ $(PART)/floorplan.inputs: flow/abe_part/floorplan.tcl flow/common/connect_clock_
 $(PART)/macros.inputs: flow/abe_part/macros.tcl $(PART_COMMON)
 $(PART)/pins.inputs: flow/abe_part/pins.tcl $(PART_COMMON)
 $(PART)/pdn.inputs: flow/abe_part/pdn.tcl $(PART_COMMON)
-$(PART)/place.inputs: flow/abe_part/place.tcl flow/abe_part/channels.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/post_place.tcl $(PART_COMMON)
+$(PART)/place.inputs: flow/abe_part/place.tcl flow/common/block_diodes.tcl flow/abe_part/channels.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/post_place.tcl $(PART_COMMON)
 
 $(PART)/2_floorplan.odb: $(PART)/1_synth.odb $(PART)/floorplan.inputs
 $(PART)/3_macros.odb: $(PART)/2_floorplan.odb $(PART)/macros.inputs
@@ -139,7 +139,7 @@ $(TOP)/floorplan.inputs: flow/mccall_abe/floorplan.tcl flow/common/tracks.tcl fl
 $(TOP)/macros.inputs: flow/mccall_abe/macros.tcl $(TOP_COMMON)
 $(TOP)/pins.inputs: flow/mccall_abe/pins.tcl $(TOP_COMMON)
 $(TOP)/pdn.inputs: flow/mccall_abe/pdn.tcl flow/mccall_abe/supplies.tcl $(TOP_COMMON)
-$(TOP)/place.inputs: flow/mccall_abe/place.tcl flow/mccall_abe/supplies.tcl flow/common/scan.tcl flow/common/spares.tcl $(POST_PLACE) $(TOP_COMMON)
+$(TOP)/place.inputs: flow/mccall_abe/place.tcl flow/common/block_diodes.tcl flow/mccall_abe/supplies.tcl flow/common/scan.tcl flow/common/spares.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/cts.inputs: flow/mccall_abe/cts.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/clock_gates.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/groute.inputs: flow/mccall_abe/groute.tcl flow/common/block_diodes.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/route.inputs: flow/mccall_abe/route.tcl flow/mccall_abe/rc.tcl flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)

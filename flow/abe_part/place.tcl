@@ -104,6 +104,10 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $seated] registers seated in all"
 
+# Reserve a diode's site beside each SRAM input and each input port (block_diodes.tcl)
+source flow/common/block_diodes.tcl
+reserve_block_diodes $::macro_halo
+
 # Place globally
 global_placement -timing_driven -routability_driven -density $::place_density
 
@@ -155,6 +159,7 @@ share_ties sg13g2_tielo L_LO
 # The timing-driven placer keeps them under case analysis, because its buffering of scan_en fails (RSZ-2008).
 free_test_controls
 buffer_ports -buffer_cell sg13g2_buf_4
+reattach_block_diodes
 
 # Add the spare-cell clusters
 source flow/common/spares.tcl

@@ -8,7 +8,8 @@
 # gate gets a diode of its own beside it, placed on purpose rather than by a repair that
 # follows the route:
 #   - beside each input pin of an SRAM;
-#   - beside each input port of this level and each cell input that the port drives;
+#   - beside each input port of this level (measured from the nearest point of the core) and
+#     each cell input that the port drives;
 #   - at the top, beside each cell input that a partition output drives (the partition's
 #     inputs have theirs inside it, beside its ports).
 # add_block_diodes puts in what is missing and may run again after any change; the caller
@@ -17,11 +18,10 @@
 set ::block_diode_master sg13g2_antennanp
 # A diode counts as beside a cell's pin within this distance (um), and beside an SRAM pin
 # within the SRAM's halo plus this distance.
-set ::block_diode_reach 12.0
-# A diode is put in only where none lies within this distance (um) beyond the halo.
-set ::block_diode_reuse 4.0
+set ::block_diode_reach 15.0
 
-# Pins that need a diode: a list of {name net x y halo_um}, x and y in database units
+# Pins that need a diode: a list of {kind name net x y halo_um}, x and y in database units, kind
+# one of macro, port and gate
 proc block_diode_targets {halo} {
   set block [ord::get_db_block]
   set targets {}
@@ -36,21 +36,24 @@ proc block_diode_targets {halo} {
       if {!$ok} {
         error "block_diodes: no shape for pin [$inst getName]/[[$iterm getMTerm] getName]"
       }
-      lappend targets [list "[$inst getName]/[[$iterm getMTerm] getName]" $net $x $y $halo]
+      lappend targets [list macro "[$inst getName]/[[$iterm getMTerm] getName]" $net $x $y $halo]
     }
   }
   # Input ports and the cell inputs that they drive
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$bterm getIoType] ne "INPUT"} continue
+    # A port's diode is measured from the point of the core nearest to the pin
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend targets [list [$bterm getName] $net \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0.0]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    lappend targets [list port [$bterm getName] $net $x $y 0.0]
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
           && [[[$iterm getInst] getMaster] getName] ne $::block_diode_master} {
         lassign [$iterm getAvgXY] ok x y
-        lappend targets [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net $x $y 0.0]
+        lappend targets [list gate "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net $x $y 0.0]
       }
     }
   }
@@ -64,7 +67,7 @@ proc block_diode_targets {halo} {
         if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
             && [[[$iterm getInst] getMaster] getName] ne $::block_diode_master} {
           lassign [$iterm getAvgXY] ok x y
-          lappend targets [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net $x $y 0.0]
+          lappend targets [list gate "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net $x $y 0.0]
         }
       }
     }
@@ -99,6 +102,52 @@ proc block_diode_distance {net x y} {
   return $best
 }
 
+# Boxes of the macros
+proc block_diode_macros {} {
+  set ::block_diode_macro_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend ::block_diode_macro_boxes [$inst getBBox]
+    }
+  }
+}
+
+# Put each reserved diode back on the net of the pin that it was reserved for
+# buffer_ports and the repairs move a net's loads behind a new buffer, reserved diodes
+# among them. Each reserved diode carries its pin's name (property block_diode_pin: the
+# port's name, or instance/pin).
+proc reattach_block_diodes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst block_diode_pin]
+    if {$property eq "NULL"} continue
+    set pin [$property getValue]
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set slash [string last / $pin]
+      set owner [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$owner eq "NULL"} {
+        error "block_diodes: [$inst getName] belongs to $pin, which is not in the design"
+      }
+      set net [[$owner findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL"} {
+      error "block_diodes: the pin $pin of [$inst getName] is on no net"
+    }
+    set diode_pin [$inst findITerm A]
+    if {[$diode_pin getNet] ne $net} {
+      $diode_pin disconnect
+      $diode_pin connect $net
+      incr moved
+    }
+  }
+  puts "block_diodes: $moved reserved diodes put back on their pins' nets"
+  return $moved
+}
+
 # Where to put a diode for a pin: outside the halo of a macro that the pin lies on, else at the pin
 proc block_diode_spot {x y halo} {
   set block [ord::get_db_block]
@@ -128,17 +177,13 @@ proc add_block_diodes {halo label} {
   set width [$master getWidth]
   set height [$master getHeight]
   set added 0
-  set ::block_diode_macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend ::block_diode_macro_boxes [$inst getBBox]
-    }
-  }
+  block_diode_macros
+  reattach_block_diodes
   set targets [block_diode_targets $halo]
   foreach target $targets {
-    lassign $target name net x y pin_halo
+    lassign $target kind name net x y pin_halo
     set d [block_diode_distance $net $x $y]
-    if {$d >= 0 && $d <= $pin_halo + $::block_diode_reuse + 2.0} continue
+    if {$d >= 0 && $d <= $pin_halo + $::block_diode_reach} continue
     lassign [block_diode_spot $x $y $pin_halo] sx sy
     set inst_name block_diode_${label}_$added
     while {[$block findInst $inst_name] ne "NULL"} {
@@ -162,7 +207,7 @@ proc check_block_diodes {halo} {
   set worst 0.0
   set kinds [dict create]
   foreach target $targets {
-    lassign $target name net x y pin_halo
+    lassign $target kind name net x y pin_halo
     set d [block_diode_distance $net $x $y]
     set reach [expr {$pin_halo + $::block_diode_reach}]
     if {$d < 0 || $d > $reach} {
@@ -176,4 +221,127 @@ proc check_block_diodes {halo} {
   puts [format "block_diodes: %d pins at block edges, %d without a diode beside them, farthest diode %.1f um beyond the halo" \
     [llength $targets] $misses $worst]
   return $misses
+}
+
+# Reserve sites for the diodes of the SRAM inputs and the input ports before global placement
+# Put in after placement, the SRAM pins' diodes were legalized 20 to 80 um from their pins,
+# since the rows beside the pins are full by then. Here each goes to the nearest free site
+# of its own, with the cells already seated (the SRAMs' pin registers) kept clear, and stays
+# FIRM, so that placement and every legalization after it work round it. An SRAM pin's
+# diode aims at the second row outside the halo, between the pin registers' rows (the
+# first and the third), and keeps to its row before it takes another.
+proc reserve_block_diodes {halo} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::block_diode_master]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set core [$block getCoreArea]
+  set core_y0 [$core yMin]
+  set halo_dbu [expr {round($halo * $units)}]
+  # Rows as {y x0 x1 site}
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  # Occupied spans of each row from the cells already placed
+  set ::block_diode_spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+      dict lappend ::block_diode_spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  block_diode_macros
+  set reserved 0
+  set far 0.0
+  foreach target [lsort -integer -index 3 [block_diode_targets $halo]] {
+    lassign $target kind name net x y pin_halo
+    if {$kind eq "gate"} continue
+    set d [block_diode_distance $net $x $y]
+    if {$d >= 0 && $d <= $pin_halo + 2.0} continue
+    # Aim point and the weight of a row change against a move along the row
+    set weight 1.0
+    lassign [block_diode_spot $x $y $pin_halo] sx sy
+    if {$kind eq "macro"} {
+      set weight 4.0
+      foreach box $::block_diode_macro_boxes {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+          set row_y [expr {$core_y0 + (([$box yMin] - $halo_dbu - $core_y0) / $height) * $height - 2 * $height}]
+        } else {
+          set row_y [expr {$core_y0 + (([$box yMax] + $halo_dbu + $height - 1 - $core_y0) / $height) * $height + $height}]
+        }
+        set sy [expr {$row_y + $height / 2}]
+      }
+    }
+    set spot [block_diode_free_site $rows $sx $sy $width $height $weight]
+    if {$spot eq ""} {
+      error "block_diodes: no free site for the diode of $name"
+    }
+    lassign $spot px py
+    set inst_name block_diode_reserved_$reserved
+    set inst [odb::dbInst_create $block $master $inst_name]
+    [$inst findITerm A] connect $net
+    odb::dbStringProperty_create $inst block_diode_pin $name
+    $inst setLocation $px $py
+    $inst setPlacementStatus FIRM
+    dict lappend ::block_diode_spans $py [list $px [expr {$px + $width}]]
+    set far [expr {max($far, hypot($px + $width / 2 - $x, $py + $height / 2 - $y) / double($units) - $pin_halo)}]
+    incr reserved
+  }
+  global_connect
+  puts [format "block_diodes: %d diodes reserved beside SRAM inputs and input ports, the farthest %.1f um beyond the halo" \
+    $reserved $far]
+  return $reserved
+}
+
+# Nearest free site for a cell of the given size to a point, as {x y}, or "" if none within 100 um
+proc block_diode_free_site {rows sx sy width height weight} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost [expr {100.0 * $units}]
+  set order {}
+  foreach row $rows {
+    lappend order [list [expr {abs([lindex $row 0] + $height / 2 - $sy)}] $row]
+  }
+  foreach entry [lsort -real -index 0 $order] {
+    lassign $entry dy row
+    if {$weight * $dy >= $best_cost} break
+    lassign $row y x0 x1 site
+    if {$x1 - $x0 < $width} continue
+    set spans [expr {[dict exists $::block_diode_spans $y] ? [dict get $::block_diode_spans $y] : {}}]
+    set start [expr {$x0 + (max(min($sx - $width / 2, $x1 - $width), $x0) - $x0) / $site * $site}]
+    # Search right, then left, jumping over the spans that overlap
+    foreach direction {1 -1} {
+      set x $start
+      while {$x >= $x0 && $x + $width <= $x1} {
+        set hit ""
+        foreach span $spans {
+          if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+            set hit $span
+            break
+          }
+        }
+        if {$hit eq ""} {
+          set cost [expr {abs($x + $width / 2 - $sx) + $weight * $dy}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $x $y]
+          }
+          break
+        }
+        if {$direction > 0} {
+          set x [expr {$x0 + ([lindex $hit 1] - $x0 + $site - 1) / $site * $site}]
+        } else {
+          set x [expr {$x0 + ([lindex $hit 0] - $width - $x0) / $site * $site}]
+          if {[lindex $hit 0] - $width < $x0} break
+        }
+        if {abs($x + $width / 2 - $sx) + $weight * $dy >= $best_cost} break
+      }
+    }
+  }
+  return $best
 }
