@@ -75,6 +75,25 @@ if {[llength $spares]} {
   puts "bad_inputs: removed $nand, disconnected $flop/CLK"
 }
 
+# Remove the diode beside an SRAM pin
+set removed ""
+foreach inst [$block getInsts] {
+  if {[string match block_diode_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne "abe_part"} {
+        set removed [$inst getName]
+      }
+    }
+  }
+  if {$removed ne ""} break
+}
+if {$removed eq ""} {
+  puts "bad_inputs: FAIL, no diode beside an SRAM pin to remove"
+  exit 1
+}
+odb::dbInst_destroy [$block findInst $removed]
+puts "bad_inputs: removed $removed"
+
 write_db $bad_dir/${level}_bad.odb
 puts "bad_inputs: wrote $bad_dir/${level}_bad.odb"
 exit 0

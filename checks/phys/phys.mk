@@ -6,7 +6,7 @@ PHYS_PART_DB ?= build/abe_part/final.odb
 PHYS_TOP_DB ?= build/mccall_abe/final.odb
 PHYS_PART_NETLIST ?= build/abe_part/final.v
 PHYS_TOP_NETLIST ?= build/mccall_abe/final.v
-PHYS_CHECKS := phys-flat-timing phys-utilization phys-floorplan phys-spares phys-decap phys-ir phys-ir-flat phys-power-window phys-cells
+PHYS_CHECKS := phys-flat-timing phys-utilization phys-floorplan phys-spares phys-decap phys-ir phys-ir-flat phys-power-window phys-cells phys-diodes phys-antenna
 
 .PHONY: check-phys $(PHYS_CHECKS) phys-bad-inputs
 
@@ -62,6 +62,29 @@ phys-power-window:
 	python3 checks/phys/power_window.py --dumps $(PHYS_OUT)/ir_flat --part-db $(PHYS_PART_DB) --top-db $(PHYS_TOP_DB) \
 	  --part-netlist $(PHYS_PART_NETLIST) --top-netlist $(PHYS_TOP_NETLIST)
 
+# A diode beside every pin at a block edge: SRAM inputs, input ports and the cells they drive
+phys-diodes:
+	$(call phys_levels,diodes)
+
+# Antenna ratios of each level's final GDS by the strict copy of the kit's deck. A level's
+# run is kept until its GDS or the script changes, so it can be made ahead of the others.
+ANTENNA_OUT := $(PHYS_OUT)/antenna
+ANTENNA_THREADS ?= 4
+$(ANTENNA_OUT)/%.verdict: build/%/final.gds checks/phys/antenna.py
+	mkdir -p $(ANTENNA_OUT)
+	python3 checks/phys/antenna.py --gds $< --top $* --out $(ANTENNA_OUT) --threads $(ANTENNA_THREADS) > $(ANTENNA_OUT)/$*.txt 2>&1; echo $$? > $@
+
+phys-antenna: $(ANTENNA_OUT)/abe_part.verdict $(ANTENNA_OUT)/mccall_abe.verdict
+	@status=0; \
+	for level in abe_part mccall_abe; do \
+	  grep "^antenna:" $(ANTENNA_OUT)/$$level.txt | tail -25; \
+	  [ "$$(cat $(ANTENNA_OUT)/$$level.verdict)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
 phys-bad-inputs:
 	LEVEL=abe_part DB=$(PHYS_PART_DB) $(PHYS_OPENROAD) checks/phys/bad_inputs.tcl
 	LEVEL=mccall_abe DB=$(PHYS_TOP_DB) $(PHYS_OPENROAD) checks/phys/bad_inputs.tcl
+	! LEVEL=abe_part DB=$(PHYS_OUT)/bad/abe_part_bad.odb $(PHYS_OPENROAD) checks/phys/diodes.tcl
+	! LEVEL=mccall_abe DB=$(PHYS_OUT)/bad/mccall_abe_bad.odb $(PHYS_OPENROAD) checks/phys/diodes.tcl
+	$(PYTHON_EXE) checks/phys/antenna_bad.py $(PHYS_OUT)/bad/antenna
