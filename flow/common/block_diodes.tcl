@@ -224,10 +224,10 @@ proc check_block_diodes {halo} {
 }
 
 # Reserve sites for the diodes of the SRAM inputs and the input ports before global placement
-# Put in after placement, the SRAM pins' diodes were legalized 20 to 80 um from their pins,
-# since the rows beside the pins are full by then. Here each goes to the nearest free site
-# of its own, with the cells already seated (the SRAMs' pin registers) kept clear, and stays
-# FIRM, so that placement and every legalization after it work round it. An SRAM pin's
+# The rows beside the SRAM pins are full once the cells are placed, so each of these diodes
+# takes the nearest free site first, with the cells already seated (the SRAMs' pin
+# registers) kept clear, and stays FIRM, so that placement and every legalization after it
+# work round it. An SRAM pin's
 # diode aims at the second row outside the halo, between the pin registers' rows (the
 # first and the third), and keeps to its row before it takes another.
 proc reserve_block_diodes {halo} {
