@@ -255,11 +255,20 @@ proc reserve_block_diodes {halo} {
     }
   }
   block_diode_macros
+  # Clock pins wait for the tree: a diode on a clock net stops the tree builder's latency
+  # balancing (a segmentation fault in LatencyBalancer::buildGraph), so the SRAMs' clock
+  # pins and the clock ports get theirs after it, from add_block_diodes.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set reserved 0
   set far 0.0
   foreach target [lsort -integer -index 3 [block_diode_targets $halo]] {
     lassign $target kind name net x y pin_halo
-    if {$kind eq "gate"} continue
+    if {$kind eq "gate" || $name in $clock_ports || [regexp {/A(_BIST)?_CLK$} $name]} continue
     set d [block_diode_distance $net $x $y]
     if {$d >= 0 && $d <= $pin_halo + 2.0} continue
     # Aim point and the weight of a row change against a move along the row
