@@ -220,7 +220,7 @@ report_stage_timing "repaired, on the extracted wires"
 
 # Give the pins at block edges that the repairs changed their diodes
 source flow/common/block_diodes.tcl
-add_block_diodes $::macro_halo eco
+add_block_diodes $::macro_halo eco fit
 detailed_placement
 check_placement -verbose
 

@@ -177,7 +177,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Give the pins at block edges that the repairs changed their diodes
 source flow/common/block_diodes.tcl
-add_block_diodes $::macro_halo eco2
+add_block_diodes $::macro_halo eco2 fit
 
 # Legalize only what changed
 # Unchanged cells are locked, so that only resized and new cells move.

@@ -42,9 +42,12 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 
 # Put a diode beside each SRAM input, each input port and each gate that a port drives
+# The repaired cells are legalized first, so that the gates have their sites.
 source flow/common/block_diodes.tcl
+detailed_placement
 add_block_diodes $::macro_halo groute
 detailed_placement
+release_block_diode_gates
 check_placement -verbose
 
 # Route again from scratch

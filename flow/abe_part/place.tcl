@@ -84,6 +84,11 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $seated] pin registers seated in the two channels"
 
+# Reserve a diode's site beside each SRAM input and each input port (block_diodes.tcl)
+# The input registers are seated after this, so that the ports' diodes take the sites at the edge.
+source flow/common/block_diodes.tcl
+reserve_block_diodes $::macro_halo
+
 # Seat the input registers at their ports
 set core_x0 [[$block getCoreArea] xMin]
 foreach inst [$block getInsts] {
@@ -103,10 +108,6 @@ foreach inst [$block getInsts] {
   lappend seated $inst
 }
 puts "place: [llength $seated] registers seated in all"
-
-# Reserve a diode's site beside each SRAM input and each input port (block_diodes.tcl)
-source flow/common/block_diodes.tcl
-reserve_block_diodes $::macro_halo
 
 # Place globally
 global_placement -timing_driven -routability_driven -density $::place_density

@@ -170,34 +170,101 @@ proc block_diode_spot {x y halo} {
 }
 
 # Put a diode beside each pin that has none near; the caller legalizes and routes
-proc add_block_diodes {halo label} {
+# Each new diode is FIRM on a site of its own. With mode push (before routing) only fixed
+# cells and the gates that need diodes keep it off, so it takes the site beside its pin and
+# legalization moves the other placed cells there aside; with mode fit (on a routed layout, where the ECO moves no other cell)
+# it takes the nearest site that no cell holds.
+proc add_block_diodes {halo label {mode push}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::block_diode_master]
   set width [$master getWidth]
   set height [$master getHeight]
   set added 0
+  set far 0.0
   block_diode_macros
   reattach_block_diodes
+  set rows [block_diode_rows]
+  block_diode_spans [expr {$mode eq "push" ? {FIRM FIXED LOCKED COVER} : {PLACED FIRM FIXED LOCKED COVER}}]
   set targets [block_diode_targets $halo]
+  # In push mode the gates keep their sites, so that each diode goes beside its gate and
+  # not onto it, and they stay FIRM until release_block_diode_gates, so that the
+  # legalization that follows moves other cells and not them.
+  set ::block_diode_held {}
+  if {$mode eq "push"} {
+    foreach target $targets {
+      lassign $target kind name
+      if {$kind ne "gate"} continue
+      set gate [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      set box [$gate getBBox]
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+        dict lappend ::block_diode_spans $y [list [$box xMin] [$box xMax]]
+      }
+      if {[$gate getPlacementStatus] eq "PLACED"} {
+        $gate setPlacementStatus FIRM
+        lappend ::block_diode_held $gate
+      }
+    }
+  }
   foreach target $targets {
     lassign $target kind name net x y pin_halo
     set d [block_diode_distance $net $x $y]
     if {$d >= 0 && $d <= $pin_halo + $::block_diode_reach} continue
     lassign [block_diode_spot $x $y $pin_halo] sx sy
+    set spot [block_diode_free_site $rows $sx $sy $width $height 1.0]
+    if {$spot eq ""} {
+      error "block_diodes: no free site for the diode of $name"
+    }
+    lassign $spot px py
     set inst_name block_diode_${label}_$added
     while {[$block findInst $inst_name] ne "NULL"} {
       append inst_name _
     }
     set inst [odb::dbInst_create $block $master $inst_name]
     [$inst findITerm A] connect $net
-    $inst setLocation [expr {$sx - $width / 2}] [expr {$sy - $height / 2}]
-    $inst setPlacementStatus PLACED
+    odb::dbStringProperty_create $inst block_diode_pin $name
+    $inst setLocation $px $py
+    $inst setPlacementStatus FIRM
+    dict lappend ::block_diode_spans $py [list $px [expr {$px + $width}]]
+    set far [expr {max($far, hypot($px + $width / 2 - $x, $py + $height / 2 - $y) / double($units) - $pin_halo)}]
     incr added
   }
   global_connect
-  puts "block_diodes: $added diodes added for [llength $targets] pins at block edges ($label)"
+  puts [format "block_diodes: %d diodes added for %d pins at block edges (%s, %s), the farthest %.1f um beyond the halo" \
+    $added [llength $targets] $label $mode $far]
   return $added
+}
+
+# Let the gates held by add_block_diodes move again, once the caller has legalized
+proc release_block_diode_gates {} {
+  foreach gate [lsort -unique $::block_diode_held] {
+    $gate setPlacementStatus PLACED
+  }
+  puts "block_diodes: [llength [lsort -unique $::block_diode_held]] gates released"
+  set ::block_diode_held {}
+}
+
+# Rows as {y x0 x1 site_width}
+proc block_diode_rows {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  return $rows
+}
+
+# Spans that the cells of the given placement states hold in each row, by row height
+proc block_diode_spans {states} {
+  set height [[[ord::get_db] findMaster $::block_diode_master] getHeight]
+  set ::block_diode_spans [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni $states} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+      dict lappend ::block_diode_spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
 }
 
 # Count the pins without a diode beside them; print each miss and return their number
@@ -239,21 +306,9 @@ proc reserve_block_diodes {halo} {
   set core [$block getCoreArea]
   set core_y0 [$core yMin]
   set halo_dbu [expr {round($halo * $units)}]
-  # Rows as {y x0 x1 site}
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
-  }
-  # Occupied spans of each row from the cells already placed
-  set ::block_diode_spans [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
-    set box [$inst getBBox]
-    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
-      dict lappend ::block_diode_spans $y [list [$box xMin] [$box xMax]]
-    }
-  }
+  # Keep clear of every cell already placed
+  set rows [block_diode_rows]
+  block_diode_spans {PLACED FIRM FIXED LOCKED COVER}
   block_diode_macros
   # Clock pins wait for the tree: a diode on a clock net stops the tree builder's latency
   # balancing (a segmentation fault in LatencyBalancer::buildGraph), so the SRAMs' clock

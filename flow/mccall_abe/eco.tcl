@@ -219,7 +219,7 @@ puts "eco: $mended hold endpoints given a delay cell"
 
 # Give the pins at block edges that the repairs changed their diodes
 source $project_root/flow/common/block_diodes.tcl
-add_block_diodes $sram_halo eco
+add_block_diodes $sram_halo eco fit
 detailed_placement
 check_placement -verbose
 

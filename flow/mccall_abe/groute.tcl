@@ -99,9 +99,12 @@ repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 
 # Put a diode beside each SRAM input, each input port and each gate that a partition output drives
+# The repaired cells are legalized first, so that the gates have their sites.
 source $project_root/flow/common/block_diodes.tcl
+detailed_placement
 add_block_diodes $sram_halo groute
 detailed_placement
+release_block_diode_gates
 global_route -end_incremental -allow_congestion -congestion_iterations 30
 check_placement -verbose
 
