@@ -219,9 +219,13 @@ repair_timing -hold -hold_margin 0.08
 report_stage_timing "repaired, on the extracted wires"
 
 # Give the pins at block edges that the repairs changed their diodes
+# Every wire is routed again below, so a diode may push placed cells aside as before global
+# routing: the repaired cells are legalized first, and the gates held through the next legalization.
 source flow/common/block_diodes.tcl
-add_block_diodes $::macro_halo eco fit
 detailed_placement
+add_block_diodes $::macro_halo eco push
+detailed_placement
+release_block_diode_gates
 check_placement -verbose
 
 # Drop every signal wire and route again from new guides
