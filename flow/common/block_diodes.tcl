@@ -215,7 +215,7 @@ proc add_block_diodes {halo label {mode push}} {
     if {$spot eq ""} {
       error "block_diodes: no free site for the diode of $name"
     }
-    lassign $spot px py
+    lassign $spot px py orient
     set inst_name block_diode_${label}_$added
     while {[$block findInst $inst_name] ne "NULL"} {
       append inst_name _
@@ -223,6 +223,7 @@ proc add_block_diodes {halo label {mode push}} {
     set inst [odb::dbInst_create $block $master $inst_name]
     [$inst findITerm A] connect $net
     odb::dbStringProperty_create $inst block_diode_pin $name
+    $inst setOrient $orient
     $inst setLocation $px $py
     $inst setPlacementStatus FIRM
     dict lappend ::block_diode_spans $py [list $px [expr {$px + $width}]]
@@ -244,25 +245,41 @@ proc release_block_diode_gates {} {
   set ::block_diode_held {}
 }
 
-# Rows as {y x0 x1 site_width}
+# Rows as {y x0 x1 site_width orientation}
 proc block_diode_rows {} {
   set rows {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
   }
   return $rows
 }
 
-# Spans that the cells of the given placement states hold in each row, by row height
+# Spans that the cells of the given placement states and the hard placement blockages hold
+# in each row, by row height
 proc block_diode_spans {states} {
+  set block [ord::get_db_block]
   set height [[[ord::get_db] findMaster $::block_diode_master] getHeight]
   set ::block_diode_spans [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni $states} continue
     set box [$inst getBBox]
     for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
       dict lappend ::block_diode_spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  set rows_y {}
+  foreach row [$block getRows] {
+    lappend rows_y [[$row getBBox] yMin]
+  }
+  set rows_y [lsort -unique -integer $rows_y]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach y $rows_y {
+      if {$y < [$box yMax] && $y + $height > [$box yMin]} {
+        dict lappend ::block_diode_spans $y [list [$box xMin] [$box xMax]]
+      }
     }
   }
 }
@@ -345,11 +362,12 @@ proc reserve_block_diodes {halo} {
     if {$spot eq ""} {
       error "block_diodes: no free site for the diode of $name"
     }
-    lassign $spot px py
+    lassign $spot px py orient
     set inst_name block_diode_reserved_$reserved
     set inst [odb::dbInst_create $block $master $inst_name]
     [$inst findITerm A] connect $net
     odb::dbStringProperty_create $inst block_diode_pin $name
+    $inst setOrient $orient
     $inst setLocation $px $py
     $inst setPlacementStatus FIRM
     dict lappend ::block_diode_spans $py [list $px [expr {$px + $width}]]
@@ -362,7 +380,8 @@ proc reserve_block_diodes {halo} {
   return $reserved
 }
 
-# Nearest free site for a cell of the given size to a point, as {x y}, or "" if none within 100 um
+# Nearest free site for a cell of the given size to a point, as {x y orientation}, or "" if none
+# within 100 um. The orientation is the row's, so that the cell's rails meet the row's.
 proc block_diode_free_site {rows sx sy width height weight} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -374,7 +393,7 @@ proc block_diode_free_site {rows sx sy width height weight} {
   foreach entry [lsort -real -index 0 $order] {
     lassign $entry dy row
     if {$weight * $dy >= $best_cost} break
-    lassign $row y x0 x1 site
+    lassign $row y x0 x1 site orient
     if {$x1 - $x0 < $width} continue
     set spans [expr {[dict exists $::block_diode_spans $y] ? [dict get $::block_diode_spans $y] : {}}]
     set start [expr {$x0 + (max(min($sx - $width / 2, $x1 - $width), $x0) - $x0) / $site * $site}]
@@ -393,7 +412,7 @@ proc block_diode_free_site {rows sx sy width height weight} {
           set cost [expr {abs($x + $width / 2 - $sx) + $weight * $dy}]
           if {$cost < $best_cost} {
             set best_cost $cost
-            set best [list $x $y]
+            set best [list $x $y $orient]
           }
           break
         }
