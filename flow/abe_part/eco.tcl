@@ -249,6 +249,13 @@ check_placement -verbose
 insert_decap
 global_connect
 
+# Route globally once more for complete guides
+# The antenna repair legalizes its diodes among the fixed block diodes and can move a placed
+# cell without routing its nets again: a clock delay buffer's output then had no guide, and
+# detailed routing stopped (DRT-0222). The diodes stay, and the rounds below repair what the
+# new route leaves.
+global_route -allow_congestion -congestion_iterations 20
+
 # Route and repair the antennas left
 # Each repair round routes the new diodes' nets again.
 detailed_route -output_drc build/abe_part/10_eco_drc.rpt -verbose 1
