@@ -83,10 +83,25 @@ while 1 {
   if {[get_property [get_pins [$driver getName]/X] arrival_max_rise] <= $arrival - 0.5} break
   set net [[$driver findITerm A] getNet]
 }
+set old_net [$clock_pin getNet]
 $clock_pin disconnect
 $clock_pin connect $net
 puts [format "eco: clock gate %s moved to %s, %.3f ns earlier" [$gate getName] [$net getName] \
   [expr {$arrival - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]]
+
+# Take out the delay buffers that the move leaves driving nothing
+# A net with only its driver gets no global route, and detailed routing stops on its pin (DRT-0222).
+set removed 0
+while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+  set driver [[lindex [$old_net getITerms] 0] getInst]
+  if {![string match delaybuf_* [$driver getName]]} break
+  set next [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $next
+  incr removed
+}
+puts "eco: $removed delay buffers left driving nothing taken out"
 
 # Delay the clock gates of the peak pick's operand registers
 # The multiplier operands and the left and right samples capture the paths from the lane
@@ -248,13 +263,6 @@ check_placement -verbose
 # Put decap back ahead of the new routes
 insert_decap
 global_connect
-
-# Route globally once more for complete guides
-# The antenna repair legalizes its diodes among the fixed block diodes and can move a placed
-# cell without routing its nets again: a clock delay buffer's output then had no guide, and
-# detailed routing stopped (DRT-0222). The diodes stay, and the rounds below repair what the
-# new route leaves.
-global_route -allow_congestion -congestion_iterations 20
 
 # Route and repair the antennas left
 # Each repair round routes the new diodes' nets again.
