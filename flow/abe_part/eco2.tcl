@@ -91,7 +91,8 @@ dict for {name pins} $drivers {
       set fast_enough 1
       foreach pin $pins {
         lassign $pin inst_name term_name limit
-        set sta_pin [get_pins [string map {[ \\[ ] \\]} $inst_name/$term_name]]
+        # Only the instance's name is escaped: a macro's pin keeps its bus index, as in A_BM[24].
+        set sta_pin [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$term_name"]
         if {[get_property $sta_pin slew_max] > 0.85 * $limit} {
           set fast_enough 0
         }
