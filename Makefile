@@ -96,7 +96,13 @@ $(PART)/11_eco2.odb: $(PART)/10_eco.odb $(PART)/eco2.inputs
 	python3 flow/common/scale_spef.py $(PART)/11_eco2_before.spef $(PART)/11_eco2_before_fast.spef 0.88
 	$(OPENROAD) flow/abe_part/eco2.tcl > $(PART)/eco2.log 2>&1
 
-$(PART)/final.gds: $(PART)/11_eco2.odb $(PART)/final.inputs
+# Third ECO: sizing of the last setup misses on the second one's extraction
+$(PART)/eco3.inputs: flow/abe_part/eco3.tcl flow/common/eco_routes.tcl flow/common/scale_spef.py flow/common/finish.tcl $(POST_PLACE) $(PART_COMMON)
+$(PART)/12_eco3.odb: $(PART)/11_eco2.odb $(PART)/eco3.inputs
+	@echo "make: abe_part eco3"
+	$(OPENROAD) flow/abe_part/eco3.tcl > $(PART)/eco3.log 2>&1
+
+$(PART)/final.gds: $(PART)/12_eco3.odb $(PART)/final.inputs
 	@echo "make: abe_part final"
 	$(OPENROAD) flow/abe_part/final.tcl > $(PART)/final.log 2>&1
 	flow/common/gds.sh abe_part

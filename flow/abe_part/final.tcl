@@ -6,7 +6,7 @@ source flow/common/finish.tcl
 source flow/common/parasitics.tcl
 source flow/abe_part/settings.tcl
 set ::clock_tree_built 1
-open_stage build/abe_part/11_eco2.odb constraints/abe_part/func.sdc
+open_stage build/abe_part/12_eco3.odb constraints/abe_part/func.sdc
 
 # Add metal fill
 density_fill -rules flow/common/fill.json
