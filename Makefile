@@ -145,7 +145,7 @@ $(TOP)/floorplan.inputs: flow/mccall_abe/floorplan.tcl flow/common/tracks.tcl fl
 $(TOP)/macros.inputs: flow/mccall_abe/macros.tcl $(TOP_COMMON)
 $(TOP)/pins.inputs: flow/mccall_abe/pins.tcl $(TOP_COMMON)
 $(TOP)/pdn.inputs: flow/mccall_abe/pdn.tcl flow/mccall_abe/supplies.tcl $(TOP_COMMON)
-$(TOP)/place.inputs: flow/mccall_abe/place.tcl flow/common/block_diodes.tcl flow/mccall_abe/supplies.tcl flow/common/scan.tcl flow/common/spares.tcl $(POST_PLACE) $(TOP_COMMON)
+$(TOP)/place.inputs: flow/mccall_abe/place.tcl flow/mccall_abe/supplies.tcl flow/common/scan.tcl flow/common/spares.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/cts.inputs: flow/mccall_abe/cts.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/clock_gates.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/groute.inputs: flow/mccall_abe/groute.tcl flow/common/block_diodes.tcl flow/mccall_abe/rc.tcl flow/mccall_abe/branches.tcl flow/common/clock_tree.tcl $(POST_PLACE) $(TOP_COMMON)
 $(TOP)/route.inputs: flow/mccall_abe/route.tcl flow/mccall_abe/rc.tcl flow/common/finish.tcl $(POST_PLACE) $(TOP_COMMON)

@@ -61,10 +61,6 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $seated] record SRAM pin registers seated"
 
-# Reserve a diode's site beside each SRAM input and each input port (block_diodes.tcl)
-source $project_root/flow/common/block_diodes.tcl
-reserve_block_diodes $sram_halo
-
 # Place globally, timing driven, inside the bank regions
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 foreach inst $seated {
@@ -312,7 +308,6 @@ puts "place: $diodes antenna diodes at the partitions' pins and loads"
 # The test controls are freed first, since buffer_ports and the repairs skip nets under case analysis.
 free_test_controls
 buffer_ports
-reattach_block_diodes
 repair_design
 
 # Legalize, keeping the database for diagnosis if that fails
