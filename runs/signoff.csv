@@ -1,18 +1,18 @@
 name,figure,value
 abe_part,bench_pair_cycles,136
 abe_part,bench_snapshot_cycles,4389
-abe_part,cell_area_um2,403695
+abe_part,cell_area_um2,409392
 abe_part,core_area_um2,1.22033e+06
 abe_part,die_area_um2,1.23925e+06
 abe_part,excepted_endpoints,0
 abe_part,exceptions,9
-abe_part,hold_slack_ns,0.050277
+abe_part,hold_slack_ns,0.07178
 abe_part,period_ns,7.272
-abe_part,power_mw,12.1214
-abe_part,setup_slack_ns,0.006003
+abe_part,power_mw,12.2642
+abe_part,setup_slack_ns,0.094794
 abe_part,synth_cells,20186
 abe_part,timed_endpoints,17043
-abe_part,wire_length_um,1.30985e+06
+abe_part,wire_length_um,1.3708e+06
 mccall_abe,bench_convergence_error_zone0,20
 mccall_abe,bench_convergence_error_zone1,8
 mccall_abe,bench_convergence_error_zone2,15
