@@ -44,6 +44,12 @@ Run every check from the project root with ``make check-phys``, or one of them w
    * - ``phys-cells``
      - ``cell_counts.tcl``
      - OpenROAD, the partition first and then the top
+   * - ``phys-diodes``
+     - ``diodes.tcl`` with the flow's ``block_diodes.tcl``
+     - OpenROAD, both levels
+   * - ``phys-antenna``
+     - ``antenna.py``
+     - KLayout with a stricter copy of the kit's ``antenna.drc``, both levels' final GDS
 
 By default the OpenROAD checks read ``build/abe_part/final.odb`` and ``build/mccall_abe/final.odb``. To try them on an earlier stage, set ``PHYS_PART_DB`` and ``PHYS_TOP_DB`` on the make command line, or run a script directly:
 
@@ -196,8 +202,31 @@ What was not measured:
 * The rest of the workload on the netlists, after the solve window, and the testbench's verdict on them. The solve window's edges come from the RTL run, because the solver's state is not a port of the netlist.
 * The drop at the windows' power. Sign-off's own IR check, at the whole run's power, gives 1.95 mV (VDD) and 1.71 mV (VSS) in the partition and 2.82 mV and 3.31 mV in the top's grid.
 
+Antennas at block edges
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts of the SRAMs and of the partition show the router neither the gates nor the wires inside them, so ``check_antennas`` in the flow and sign-off pass nets whose long routes end on such a gate. Two checks cover those nets.
+
+``phys-diodes`` lists every pin that the flow must protect with a diode of its own, as ``flow/common/block_diodes.tcl`` defines them: each SRAM input pin, each input port of the level, each cell input that an input port drives and, at the top, each cell input that a partition output drives. A pin passes when an ``sg13g2_antennanp`` on its net has its centre within 15 um of the pin, beyond the SRAM's halo for an SRAM pin (10 um in the partition, 5 um in the top), and from the core's nearest point for a port. The check prints each pin without one and the farthest diode that counts.
+
+``phys-antenna`` runs the kit's antenna deck on each level's ``final.gds`` (the top's holds the partitions and all 18 SRAMs) in a copy that ``antenna.py`` writes under ``build/checks/phys/antenna/`` at run time from ``$PDK_ROOT``. The kit's deck gives a gate the protection of every diode and driver on its net, however high the metal that joins them. In the copy, a gate's ratio on each layer counts that layer's metal unless the net, joined up to that layer, has more than 0.16 um² of diffusion, and every gate is held to the limit without a diode (Ant.b, 200). The script lists each gate over the limit with its cumulative ratio and the first layer where it is over. A gate up to 220 is listed and may stand; a gate above 220, any item of the other antenna rules, a missing deck, tool, GDS or report, an unreadable item and a klayout run that fails or takes more than two hours fail the check. Each level's run is kept in ``build/checks/phys/antenna/LEVEL.verdict`` until its GDS or the script changes, and ``ANTENNA_THREADS`` (4) sets klayout's threads.
+
+Both checks have run on the partition alone, rebuilt with its diodes (run record "Diodes at the block edges"), and not yet on the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Diodes, partition
+     - FAIL: 3 of 1,578 pins without a diode within 15 um, the hold cells ``hold9509``, ``hold9423`` and ``hold9534`` on the input ports ``bc_data[36]``, ``[78]`` and ``[84]``, whose nearest diodes are 15.3, 15.7 and 15.7 um away; 1,746 diodes in all
+   * - Antenna, partition
+     - PASS, 2 gates at the limit, both in the flop ``in_data[99]``, at a ratio of 200 from Metal4 (standing); none over 220; 6 minutes at 3 threads
+
 Results on the signed-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results below are those of the layout of run record "Whole make signoff from an empty build", which had neither the block-edge diodes nor the two checks above.
 
 ``make check-phys`` passed on the final databases, netlists and SPEF of the layout that run record "Whole make signoff from an empty build" built from an empty ``build/`` and signed off (sign-off excerpts ``runs/signoff_abe_part_14.txt`` and ``runs/signoff_mccall_abe_14.txt``). It ran in that run's ``make checks`` and took 33 minutes, most of them in the power window check.
 
@@ -301,7 +330,7 @@ The whole design synthesizes to 120% of the estimate and places 159% of it as lo
 Seen failing
 ~~~~~~~~~~~~
 
-``checks/phys/bad_inputs.tcl`` (``make phys-bad-inputs``) writes the bad copies to ``build/checks/phys/bad/``. It moves a macro, swaps two west pins, removes a spare NAND2 and disconnects a spare flop's clock, and for the partition it also writes a copy with the rows filled with decap and a netlist of the unchanged database.
+``checks/phys/bad_inputs.tcl`` (``make phys-bad-inputs``) writes the bad copies to ``build/checks/phys/bad/``. It moves a macro, swaps two west pins, removes a spare NAND2, disconnects a spare flop's clock and removes the diode beside an SRAM pin, and for the partition it also writes a copy with the rows filled with decap and a netlist of the unchanged database.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +395,12 @@ Seen failing
    * - Cell counts
      - a synthesis report that does not exist
      - ``MISS synthesis report ... does not exist``, exit 1
+   * - Diodes
+     - partition copy of the rebuilt partition (run record "Diodes at the block edges") without ``block_diode_reserved_223``, the diode of ``u_snap0``'s ``A_DIN[0]``, and with ``u_snap1`` moved 10.08 um
+     - ``FAIL abe_part``, 284 pins without a diode beside them: ``A_DIN[0]`` (nearest diode 609.6 um away) and the 283 signal inputs of the moved macro (27.2 um and more against 25 um), exit 1
+   * - Antenna
+     - ``antenna_bad.py``: a GDS of three gates, each under a 30 x 30 um Metal2 plate: A without a diode, B with one joined on Metal1, C with one joined only through Metal3
+     - ``FAIL antenna_bad``, gates A (ratio 6,935) and C (6,946) over the limit from Metal2 and B not listed, exit 1. The kit's own deck flags A only.
 
 The power window row ran on the earlier layout of run records "Partition second ECO: sizing on the extracted wires" and "Top second ECO: the whole run's last misses mended on kept routes". The other rows were made from the databases that they name, before the final layout existed. ``make phys-bad-inputs`` is not part of ``make checks``, so the run of run record "Whole make signoff from an empty build" did not include it.
 

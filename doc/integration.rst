@@ -87,6 +87,8 @@ APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwda
 
 ``make handoff-pins`` holds the top's west edge in the pin file to the order above and to this table, the rest of its signal ports to the north edge, and the partition's west edge to the order of its floorplan settings.
 
+Each signal input port of the partition, the clock port included, has an ``sg13g2_antennanp`` in the core beside it, its centre within 15 um of the core's point nearest the pin, and each cell input that the port drives has one within 15 um too, except three hold cells whose nearest diodes are 15.3 to 15.7 um away (``make phys-diodes``; Project checks, "Antennas at block edges"). The top's flow does the same for its own ports before global routing; the top has not yet been rebuilt and checked with it (README, Open items). A route at the next level that reaches an input pin thus joins a diode through the block's own wiring. The LEF abstracts carry no antenna values (no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``), so your router sees neither those diodes nor the gates behind the pins: run your antenna check on the merged GDS.
+
 Supply
 ------
 

@@ -321,3 +321,12 @@ Every run that decided something, with the stage it reached. Timing is at the sl
      - 0
      - 0 routing violations, 0 antenna nets; SIGNOFF PASS abe_part (29) and SIGNOFF PASS mccall_abe (30)
      - partition 1,316.64 x 941.22 um at 51.8%, die 3,733.44 x 2,033.64 um
+   * - :doc:`block_diodes_15`
+     - both
+     - partition rebuilt with a diode beside each pin at its block edges and a third ECO, whole ``signoff``; top run with reserved diode sites stopped at global route
+     - partition +0.095 in sign-off; top -1.37 at placement, -0.80 after the tree, -9.25 at global route before repair
+     - partition 0
+     - partition +0.072 in sign-off
+     - partition 0; top congested
+     - partition 0 routing violations, 0 antenna nets, strict antenna check 2 gates at 200; SIGNOFF PASS abe_part (29)
+     - partition 1,316.64 x 941.22 um at 52.5%

@@ -4,9 +4,11 @@ mccall-abe is the near-field signal-redundancy aberration estimator of a cardiac
 
 ![Routed partition abe_part: the four snapshot SRAMs in the east, the lanes and control logic in the west, ports on the west edge](runs/pictures/abe_part_final.png)
 
-Both levels are signed off at the specified outline. One `make THREADS=8 SIGNOFF_ARGS=--record signoff`, started on an empty `build/` at commit 0c3bfac, rebuilt both levels to GDS with their ECOs and hand-off views and ran the whole `signoff` of each: the partition `abe_part`, 1,316.64 x 941.22 um, ends with **SIGNOFF PASS abe_part** (29 passed, setup +0.006 ns, hold +0.050 ns), and the top `mccall_abe`, 3,733.44 x 2,033.64 um with four copies of it, with **SIGNOFF PASS mccall_abe** (30 passed, setup +0.108 ns, hold +0.048 ns). The project's own checks (`make checks`) passed in the same run. The whole run took 4 h 29 min at 8 threads: 2 h 57 min for the layout, 50 min for the two sign-off runs and 42 min for the checks ([make_signoff_14](runs/make_signoff_14.rst), `runs/signoff_abe_part_14.txt`, `runs/signoff_mccall_abe_14.txt`). The figures in the table below name the run that made them.
+The partition `abe_part`, 1,316.64 x 941.22 um, is signed off with a diode beside every pin at its edges: **SIGNOFF PASS abe_part** (29 passed, setup +0.095 ns, hold +0.072 ns, 12.264 mW), on a layout rebuilt with the diodes and a third ECO ([block_diodes_15](runs/block_diodes_15.rst), `runs/signoff_abe_part_15.txt`). Its GDS passes the project's strict antenna check, with two gates standing at the limit of 200.
 
-![Routed top mccall_abe: the strip with its SRAMs and logic in the west, the four partitions east of it](runs/pictures/mccall_abe_final.png)
+The top `mccall_abe`, 3,733.44 x 2,033.64 um with four copies of the partition, is **not** signed off at present. Its last signed-off layout ([make_signoff_14](runs/make_signoff_14.rst), SIGNOFF PASS mccall_abe, 30 passed) was built on the partition without those diodes, and its GDS breaks the antenna rule on 156 nets at the partitions' and SRAMs' edges when the gates and wires inside the blocks are counted, which neither `check_antennas` nor `signoff` sees. The top has not yet been rebuilt on the new partition (see Open items). The figures in the table below name the run that made them; those that cite [make_signoff_14](runs/make_signoff_14.rst) belong to the earlier layout of both levels, without the block-edge diodes, and the simulation, flat timing, IR and hand-off checks (`make checks`) have not yet run on the new partition.
+
+![Routed top mccall_abe of the earlier layout, without the block-edge diodes: the strip with its SRAMs and logic in the west, the four partitions east of it](runs/pictures/mccall_abe_final.png)
 
 The top ties the partitions' scan inputs low and gates each chain join into a partition with `scan_en`, because the final netlist's equivalence with the RTL otherwise fails on those 16 inputs.
 
@@ -17,15 +19,17 @@ The top ties the partitions' scan inputs low and gates each chain join into a pa
 | Window throughput (`pair_cycles`) | at most 136 cycles | 136 | bench `workload` |
 | Snapshot (`snapshot_cycles`) | at most 4,400 cycles | 4,389 | bench `workload` |
 | Input latency, port to snapshot write | at most 5 cycles | 4 on the final netlists (`make check-sim`, which also passed the scan shift of every chain and the reset check) | bench; `checks/input_latency.sh`, [make_signoff_14](runs/make_signoff_14.rst) |
-| Partition outline | 53 +- 2% utilization, die at most 1,270,000 um² | 1,316.64 x 941.22 um (1,239,250 um²): 45.3% placed, 50.7% at global route, 51.8% routed (403,695 um² of cells, spares included) | [part_outline_11](runs/part_outline_11.rst); routed figure `make check-phys` in [make_signoff_14](runs/make_signoff_14.rst) |
-| Partition global route | no overflow | 0 after repair, and 0 in the route stage's own route | [part_outline_11](runs/part_outline_11.rst) |
-| Partition detailed route | no DRC, no antenna violation | 0 violations, 0 antenna violations after the second ECO; sign-off drc and antenna pass | [part_outline_11](runs/part_outline_11.rst) |
-| Partition setup, extracted, slow corner (1.12 times capacitance) | met | +0.006 ns after the second ECO, the same in the flow and in sign-off (-0.757 ns routed before any ECO, -0.678 ns after the first) | [part_outline_11](runs/part_outline_11.rst) |
-| Partition hold, extracted | met | +0.050 ns | [part_outline_11](runs/part_outline_11.rst) |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS abe_part**, 29 passed (IR 0.16% and 0.14% against 0.6%) | [make_signoff_14](runs/make_signoff_14.rst), `runs/signoff_abe_part_14.txt` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS mccall_abe**, 30 passed, with the partition's hand-off views | [make_signoff_14](runs/make_signoff_14.rst), `runs/signoff_mccall_abe_14.txt` |
-| Decap share | at least half of the empty rows | 84.6% in the partition, 91.8% in the top | [make_signoff_14](runs/make_signoff_14.rst) (`make check-phys`) |
-| Lanes out of the SRAM channels | none inside | 15 of 514 lane registers inside, all of lane 7's product stage; listed | [part_outline_11](runs/part_outline_11.rst), CI floorplan check |
+| Partition outline | 53 +- 2% utilization, die at most 1,270,000 um² | 1,316.64 x 941.22 um (1,239,250 um²): 46.4% placed, 52.0% at global route, 52.5% routed (409,392 um² of cells, spares and 1,746 diodes included) | [block_diodes_15](runs/block_diodes_15.rst) (`checks/phys/utilization.tcl` on the partition) |
+| Partition global route | no overflow | 0 | [block_diodes_15](runs/block_diodes_15.rst) |
+| Partition detailed route | no DRC, no antenna violation | 0 violations, 0 antenna violations after the third ECO; sign-off drc and antenna pass | [block_diodes_15](runs/block_diodes_15.rst) |
+| Partition setup, extracted, slow corner (1.12 times capacitance) | met | +0.095 ns after the third ECO, +0.095 in sign-off (-0.069 ns after the first ECO, -0.071 after the second) | [block_diodes_15](runs/block_diodes_15.rst) |
+| Partition hold, extracted | met | +0.072 ns | [block_diodes_15](runs/block_diodes_15.rst) |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS abe_part**, 29 passed, 12.264 mW | [block_diodes_15](runs/block_diodes_15.rst), `runs/signoff_abe_part_15.txt` |
+| Partition antennas with the gates and wires inside blocks | no gate over the kit's limit of 200 by the strict deck (up to 220 may stand) | 2 gates at 200 (flop `in_data[99]`, from Metal4), none over 220 | [block_diodes_15](runs/block_diodes_15.rst) (`checks/phys/antenna.py`) |
+| Partition diodes at block edges | a diode within 15 um of each SRAM input, input port and cell input that a port drives | 1,575 of 1,578; 3 hold cells on `bc_data[36]`, `[78]` and `[84]` at 15.3 to 15.7 um; listed | [block_diodes_15](runs/block_diodes_15.rst) (`checks/phys/diodes.tcl`) |
+| Top sign-off | SIGNOFF PASS, and no antenna fault in the GDS | not met now: SIGNOFF PASS mccall_abe (30 passed) on the layout without block-edge diodes, whose GDS breaks the antenna rule on 156 nets at block edges; not yet rebuilt | [make_signoff_14](runs/make_signoff_14.rst), `runs/signoff_mccall_abe_14.txt` |
+| Decap share | at least half of the empty rows | 84.0% in the partition (the final stage's report), 91.8% in the top of the earlier layout | [block_diodes_15](runs/block_diodes_15.rst); top [make_signoff_14](runs/make_signoff_14.rst) |
+| Lanes out of the SRAM channels | none inside | 19 of 514 lane registers inside, all of lane 7's product stage; listed | [block_diodes_15](runs/block_diodes_15.rst), CI floorplan check |
 | Top setup at placement | WNS no worse than -0.36 ns | -0.07 ns (TNS -0.07 ns) | [make_signoff_14](runs/make_signoff_14.rst) |
 | Top global route | no overflow | 0 markers in the whole die; WNS +0.09 ns and hold +0.05 ns after repair | [make_signoff_14](runs/make_signoff_14.rst) |
 | Top detailed route | no DRC, no antenna violation | 0 routing violations (36 min 54 s at 8 threads); 0 routing violations and 0 antenna nets after the second ECO | [make_signoff_14](runs/make_signoff_14.rst) |
@@ -41,11 +45,15 @@ The top ties the partitions' scan inputs low and gates each chain join into a pa
 
 ## Open items
 
+The top is not signed off on the current partition. Its flow now pushes a diode in beside each SRAM input, each port and each cell input that a port or a partition output drives before global routing; the first run of it, which also reserved sites before placement, read -1.37 ns at placement and a congested global route at -9.25 ns and was stopped ([block_diodes_15](runs/block_diodes_15.rst), section "Top"). Until the top is rebuilt, signed off and its GDS passes `checks/phys/antenna.py`, its last layout ([make_signoff_14](runs/make_signoff_14.rst)) breaks the antenna rule on 156 nets at the partitions' and SRAMs' edges, the worst at a ratio of 3,194 on Metal4 (`u_part3/bc_data[114]`) against 200.
+
+In the partition, three hold cells on input ports (`hold9509`, `hold9423` and `hold9534` on `bc_data[36]`, `[78]` and `[84]`) have their nearest diodes 15.3 to 15.7 um away, against the 15 um of `make phys-diodes`, which therefore fails; the second ECO put those diodes on the nearest free sites. The strict antenna check of the partition's GDS passes with two gates of the flop `in_data[99]` at a ratio of 200 from Metal4, which may stand up to 220.
+
 These stand in `signoff/pending` with their figures and causes. None is a `signoff` check; each is a target of the plan that the project's own checks judge.
 
 | Item | Figure | Why it stays open |
 |---|---|---|
-| Lane registers in the SRAM channels | 15 of 514 inside, all of lane 7's product stage, 48 to 325 um into the upper channel | setting them back west of the mouth left the lane's logic inside and read -4.48 ns at global route; the partition routes with them without overflow or DRC and meets timing |
+| Lane registers in the SRAM channels | 19 of 514 inside, all of lane 7's product stage, 38 to 264 um into the upper channel | setting them back west of the mouth left the lane's logic inside and read -4.48 ns at global route; the partition routes with them without overflow or DRC and meets timing |
 | Top channel use | 71.3% (horizontal) and 73.9% (vertical) of the raw tracks at the worst cuts in the global route, against 70% | no overflow; the broadcast bus alone takes 212 tracks, and the plan's Metal5 corridor along the partitions' pin edge needs a blockage in the partition's route and a partition rebuild |
 
 The top's control draw of mutants (`signoff`, `mutants`, 15 of 20 caught, above its bar of 70%) leaves five survivors that have no better test yet: `u_neq.idle` stuck at 1 in `solve_start && idle`, `high_pass` of `u_part2.u_peak` without a reset, the overflow match of the solver's divider inverted, `mbist_fail` without a reset, and bit 9 of `u_cycles.pair_timer` stuck at 0. Reading the RTL suggests that the first cannot change the ports, because the round raises `solve_start` only once the unit is idle, and that the last matters only for a pair that takes 512 cycles or more, which no run provokes. The other three were not analyzed, and nothing here was proved.
@@ -80,7 +88,7 @@ You need the installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yo
 | `make handoff` | Hand-off views of both levels in `build/handoff`: GDS, netlist, LEF abstract, Liberty at the slow, typical and fast corners (one corner a session, without the ports' driving cells), SPEF at the same corners, standalone constraints of each mode and pin files (see the integration notes) |
 | `make early` | `signoff run --early` on both levels |
 | `make signoff` | Both levels from a clean checkout to GDS and their hand-off views, the whole `signoff` run of each, then `make checks` |
-| `make checks` | The project's own checks: scan shift through every chain, four-state reset, input latency, memory BIST of the 18 SRAMs, flat timing, utilization, channels and pin order, spares, decap share, IR at 1.25 times peak power, and the hand-off views in a standalone OpenSTA session with their pin files (see the Project checks document) |
+| `make checks` | The project's own checks: scan shift through every chain, four-state reset, input latency, memory BIST of the 18 SRAMs, flat timing, utilization, channels and pin order, spares, decap share, IR at 1.25 times peak power, the diodes at block edges, antenna ratios of each GDS by a stricter copy of the kit's deck, and the hand-off views in a standalone OpenSTA session with their pin files (see the Project checks document) |
 
 `build/` holds every result and is not committed. Each stage rebuilds only when the contents of its inputs change.
 
