@@ -61,7 +61,11 @@ proc split_clock_fanout {limit} {
       set loads [lsort -command {apply {{a b} {
         expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
       set moved [lrange $loads [expr {([llength $loads] + 1) / 2}] end]
+      # A buffer over the limit again in a later pass gets a second twin of its own name.
       set name [$inst getName]_twin
+      while {[$block findInst $name] ne "NULL"} {
+        append name _
+      }
       set twin [odb::dbInst_create $block [$inst getMaster] $name]
       set out [odb::dbNet_create $block ${name}_net]
       $out setSigType CLOCK
