@@ -181,6 +181,7 @@ proc add_block_diodes {halo label {mode push}} {
   set width [$master getWidth]
   set height [$master getHeight]
   set added 0
+  set unplaced 0
   set far 0.0
   block_diode_macros
   reattach_block_diodes
@@ -213,7 +214,10 @@ proc add_block_diodes {halo label {mode push}} {
     lassign [block_diode_spot $x $y $pin_halo] sx sy
     set spot [block_diode_free_site $rows $sx $sy $width $height 1.0]
     if {$spot eq ""} {
-      error "block_diodes: no free site for the diode of $name"
+      # Left to the check, which lists the pin
+      puts "block_diodes: no free site within 100 um for the diode of $name"
+      incr unplaced
+      continue
     }
     lassign $spot px py orient
     set inst_name block_diode_${label}_$added
@@ -231,8 +235,8 @@ proc add_block_diodes {halo label {mode push}} {
     incr added
   }
   global_connect
-  puts [format "block_diodes: %d diodes added for %d pins at block edges (%s, %s), the farthest %.1f um beyond the halo" \
-    $added [llength $targets] $label $mode $far]
+  puts [format "block_diodes: %d diodes added for %d pins at block edges (%s, %s), the farthest %.1f um beyond the halo, %d without a free site" \
+    $added [llength $targets] $label $mode $far $unplaced]
   return $added
 }
 
