@@ -51,7 +51,25 @@ Partition results
 Top
 ---
 
-With the sites reserved before the top's placement as in the partition (812 diodes), the top's placement read WNS -1.37 ns and TNS -60.64 ns, against -0.07 ns in run record "Whole make signoff from an empty build"; its clock tree ended at -0.80 ns after a setup repair of 20 minutes; and its global route was congested and read -9.25 ns before repair. That run was stopped. The same placement without the reservation, in a separate checkout, read WNS -0.04 ns and TNS -0.07 ns, so the top now puts its diodes in before global routing only. The top was started again from placement at 84041cb at 01:30; its results are not part of this record.
+With the sites reserved before the top's placement as in the partition (812 diodes), the top's placement read WNS -1.37 ns and TNS -60.64 ns, against -0.07 ns in run record "Whole make signoff from an empty build"; its clock tree ended at -0.80 ns after a setup repair of 20 minutes; and its global route was congested and read -9.25 ns before repair. That run was stopped. The same placement without the reservation, in a separate checkout, read WNS -0.04 ns and TNS -0.07 ns, so the top now puts its diodes in before global routing only. The top was started again from placement at 84041cb at 01:30 and reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement
+     - WNS -0.04 ns, TNS -0.07 ns
+   * - clock tree
+     - setup 0.00 ns, hold +0.05 ns
+   * - global route
+     - 927 diodes pushed in for 1,197 pins (371 gates held), 0 overflow markers, WNS +0.13 ns, hold +0.03 ns; channels 277 of 380 (72.9%) and 242 of 330 (73.3%) raw tracks at the worst cuts; 62 pins without a diode within 15 um, 61 of them hold cells on ``s_axis_tdata`` inputs and one on a partition output
+   * - detailed route
+     - 0 violations; 10 antenna violations left for the ECOs after two repairs
+
+Its first ECO stopped twice: on a second twin of a clock buffer that went over the fanout limit again (the diodes on clock nets count as loads), whose name was taken, and on a hold cell's pin for whose diode no site was free within 100 um. Both are mended (a numbered twin; the pin is left to the diode check, which lists it), and the ECO was started again at 02:29.
+
+The second of those fixes changed ``block_diodes.tcl`` only where no free site is found. Neither the partition's stages nor the top's stages up to detailed routing met that case (it stopped the run), so they were not run again: their outputs were marked up to date with ``make -t`` at 02:29. A rebuild from the committed files runs them again.
 
 On the top's clock-tree database the push-in of the diodes before global routing left 47 of 1,239 pins without a diode within 15 um, all hold cells on ``s_axis_tdata`` inputs at 15.0 to 30.4 um (a trial of ``add_block_diodes`` on the clock-tree database of an earlier top run of this session, with the orientation and blockage handling of d00e992).
 
