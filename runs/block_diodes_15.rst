@@ -69,6 +69,18 @@ With the sites reserved before the top's placement as in the partition (812 diod
 
 Its first ECO stopped twice: on a second twin of a clock buffer that went over the fanout limit again (the diodes on clock nets count as loads), whose name was taken, and on a hold cell's pin for whose diode no site was free within 100 um. Both are mended (a numbered twin; the pin is left to the diode check, which lists it), and the ECO was started again at 02:29.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - first ECO (02:29 to 03:15)
+     - 121 diodes added at the nearest free sites, the farthest 57.2 um beyond the halo, 2 pins (``hold7852/A``, ``hold7853/A``) with no free site within 100 um; 0 routing violations; 0 antenna violations after five rounds; extracted afterwards: setup -0.53 ns (TNS -3.28 ns), hold +0.03 ns
+   * - second ECO (03:15 to 03:24)
+     - 154 diodes put back on their pins' nets (the first ECO's clock-buffer split had moved them with the loads), 135 diodes added, the farthest 65.9 um beyond the halo; setup +0.24 ns and hold +0.05 ns on the extracted wires before routing; the first detailed route left 3 antenna violations, and the detailed route after their repair stopped with DRT-0352 (input route guides are congested)
+
+The top run ended there. Its final layout, hand-off views, ``signoff`` and the strict antenna check of its GDS were not reached.
+
 The second of those fixes changed ``block_diodes.tcl`` only where no free site is found. Neither the partition's stages nor the top's stages up to detailed routing met that case (it stopped the run), so they were not run again: their outputs were marked up to date with ``make -t`` at 02:29. A rebuild from the committed files runs them again.
 
 On the top's clock-tree database the push-in of the diodes before global routing left 47 of 1,239 pins without a diode within 15 um, all hold cells on ``s_axis_tdata`` inputs at 15.0 to 30.4 um (a trial of ``add_block_diodes`` on the clock-tree database of an earlier top run of this session, with the orientation and blockage handling of d00e992).
@@ -76,5 +88,5 @@ On the top's clock-tree database the push-in of the diodes before global routing
 Not done in this run
 --------------------
 
-- The top's layout on the new partition, its ``signoff`` and the strict antenna check of its GDS, which is the one that holds the partitions' edges.
+- The top's second ECO to its end, its final layout, its ``signoff`` and the strict antenna check of its GDS, which is the one that holds the partitions' edges.
 - ``make checks``. Only the two new checks ran, on the partition alone.

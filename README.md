@@ -45,7 +45,7 @@ The top ties the partitions' scan inputs low and gates each chain join into a pa
 
 ## Open items
 
-The top is not signed off on the current partition. Its flow now pushes a diode in beside each SRAM input, each port and each cell input that a port or a partition output drives before global routing; the first run of it, which also reserved sites before placement, read -1.37 ns at placement and a congested global route at -9.25 ns and was stopped. The run without the reservation reached detailed routing with 0 violations (placement -0.04 ns, global route +0.13 ns with 0 overflow) and its ECOs were running when this was written ([block_diodes_15](runs/block_diodes_15.rst), section "Top"). At its global route 62 of the top's 1,197 pins at block edges had no diode within 15 um, 61 of them hold cells on `s_axis_tdata` inputs. Until the top is rebuilt, signed off and its GDS passes `checks/phys/antenna.py`, its last layout ([make_signoff_14](runs/make_signoff_14.rst)) breaks the antenna rule on 156 nets at the partitions' and SRAMs' edges, the worst at a ratio of 3,194 on Metal4 (`u_part3/bc_data[114]`) against 200.
+The top is not signed off on the current partition. Its flow now pushes a diode in beside each SRAM input, each port and each cell input that a port or a partition output drives before global routing; the first run of it, which also reserved sites before placement, read -1.37 ns at placement and a congested global route at -9.25 ns and was stopped. The run without the reservation reached detailed routing with 0 violations (placement -0.04 ns, global route +0.13 ns with 0 overflow) and finished its first ECO (0 routing and antenna violations, setup -0.53 ns extracted); its second ECO stopped in the detailed route after an antenna repair with DRT-0352 (input route guides are congested), after it had put back 154 diodes that the first ECO's clock-buffer split had moved and added 135 more ([block_diodes_15](runs/block_diodes_15.rst), section "Top"). At its global route 62 of the top's 1,197 pins at block edges had no diode within 15 um, 61 of them hold cells on `s_axis_tdata` inputs. Until the top is rebuilt, signed off and its GDS passes `checks/phys/antenna.py`, its last layout ([make_signoff_14](runs/make_signoff_14.rst)) breaks the antenna rule on 156 nets at the partitions' and SRAMs' edges, the worst at a ratio of 3,194 on Metal4 (`u_part3/bc_data[114]`) against 200.
 
 In the partition, three hold cells on input ports (`hold9509`, `hold9423` and `hold9534` on `bc_data[36]`, `[78]` and `[84]`) have their nearest diodes 15.3 to 15.7 um away, against the 15 um of `make phys-diodes`, which therefore fails; the second ECO put those diodes on the nearest free sites. The strict antenna check of the partition's GDS passes with two gates of the flop `in_data[99]` at a ratio of 200 from Metal4, which may stand up to 220.
 
